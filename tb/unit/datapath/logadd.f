@@ -1,0 +1,6 @@
+sim/ICGx1_ASAP7_75t_L.sv
+rtl/gmm_clock_gate.sv
+rtl/gmm_compressor_4to2.sv
+rtl/gmm_logadd.sv
+tb/unit/datapath/datapath_model.sv
+tb/unit/datapath/tb_logadd.sv
