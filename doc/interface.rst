@@ -160,12 +160,11 @@ The sender numbers its parameter sets, and two consecutive sets carry
 different numbers. A parameter set whose ``N`` equals that of the last set
 loaded since the core reset is skipped.
 
-A set is certainly loaded once 16 further beats have been transferred after
-its last beat. After a fabric reset the sender starts again at the header of
-the last set that is not certainly loaded, or of the packet that the reset
-cut if that is later, and repeats every packet from there. A repeated set is
-loaded again if it was lost and skipped if it had been loaded. Configuration
-packets set absolute values, so a repeated one changes nothing.
+Every beat that is transferred on the stream reaches the parser, in order,
+whatever reset of the fabric follows. After a fabric reset the sender starts
+again at the header of the packet that the reset cut, if any. A sender that
+cannot tell whether its last set was transferred may send it again, and the
+repeated set is skipped by its number.
 
 Working sets
 ~~~~~~~~~~~~
@@ -343,7 +342,7 @@ Resets
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and each must
 be held low for at least 40 ns with both clocks running. Both clocks run while
-either reset is low. Each domain's logic leaves reset on the second or third
+either reset is low. At power-up both resets are asserted together. Each domain's logic leaves reset on the second or third
 edge of its clock after the release. The pass-through stages take neither
 reset.
 
@@ -361,11 +360,12 @@ falls. ``prm_ready`` falls as soon as ``fab_rst_n`` falls, and within three
    * - reset
      - outcome
    * - ``fab_rst_n`` alone
-     - The fabric side of the loader and the FIFO are cleared. The core side
-       drops a packet that it has partly received and marks a partly filled
-       working set empty. The stream configuration, loaded sets, frame sets,
-       requests and scores are kept, and core traffic goes on. After the
-       reset the sender starts with a packet header.
+     - The fabric side of the loader is cleared and the framer expects a
+       header. Beats transferred before the reset still reach the parser.
+       The parser drops a packet that the reset cut when the next header
+       arrives, and a working set that the packet was filling stays empty.
+       The stream configuration, loaded sets, frame sets, requests and scores
+       are kept, and core traffic goes on.
    * - ``core_rst_n`` alone
      - The core domain is cleared: stream configuration, working sets, set
        numbers, frame sets, requests, scores in flight and the FIFO. The

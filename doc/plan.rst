@@ -1,0 +1,266 @@
+Design plan
+===========
+
+``gmm_slice`` is one of the eight Gaussian mixture scoring slices of a speech
+transcription accelerator. It holds two working sets of up to 102
+diagonal-covariance Gaussians, takes frames of 39 8-bit features from the
+decoder, and returns log-add merged state scores for every state that the
+decoder requests. The block runs its scoring core on ``core_clk`` at
+1.06 GHz, takes parameters from the memory fabric on ``fab_clk`` at 800 MHz,
+and carries the fabric's 256-bit pass-through bus across its long axis. It is
+built in ASAP7 with 11 SRAM macros and about 48,000 placed cells.
+
+What is seen at the ports is specified in the interface specification. This
+document gives the architecture, the clocking, the floorplan and the budgets
+that the implementation follows.
+
+Architecture
+------------
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 26 8 48
+
+   * - unit
+     - modules
+     - clock
+     - job
+   * - loader
+     - ``gmm_loader`` and its framer, FIFO and parser
+     - both
+     - input stage and packet framer on the fabric side, asynchronous FIFO,
+       packet parser, stream configuration, per-set configuration copies and
+       bank writer on the core side
+   * - frame buffer
+     - ``gmm_frame_buffer``
+     - core
+     - frame link input, word assembly, frame set bookkeeping
+   * - sequencer
+     - ``gmm_sequencer``
+     - core
+     - request queue, set ownership, score slot reservation, one chunk issued
+       per cycle
+   * - lane array
+     - ``gmm_lane_array``, ``gmm_lane``
+     - core
+     - ``F`` frame columns of eight lanes: subtract, square, weight, column
+       sum, accumulate, shift and saturate
+   * - mergers
+     - ``gmm_logadd``
+     - core
+     - one per frame, one component every five cycles
+   * - score buffer
+     - ``gmm_score_buffer``
+     - core
+     - score writes, buffer handover, link output through a two-entry skid
+       buffer
+   * - pass-through
+     - ``gmm_passthrough``
+     - fabric
+     - two register stages, data clock-gated by valid, no reset
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - organization
+   * - parameter banks
+     - ``fakeram_256x64``
+     - 8
+     - two working sets of two 128-bit bank pairs
+   * - frame buffer
+     - ``fakeram7_64x256``
+     - 1
+     - two frame sets of 32 words (six groups of five words)
+   * - score buffers
+     - ``fakeram_256x64``
+     - 2
+     - one filled while the other drains
+
+Every macro sits behind a wrapper (``gmm_sram_256x64``, ``gmm_sram_64x256``).
+The simulation models in ``sim/`` replace the word on a write and return the
+old word on a read of the same address. The kit's model of the 256x64 ORs a
+write into the old word and its 64x256 model is empty, so neither is used.
+
+Within a working set, word ``w`` of 512 lies in pair ``w mod 2`` at row
+``w/2``. A stream beat therefore writes one row of both pairs in one cycle,
+and the five reads of a Gaussian alternate between the pairs. 102 Gaussians
+take 510 of the 512 words. The fill set and the scored set are always
+different banks, so they never meet on a port.
+
+Configuration
+~~~~~~~~~~~~~
+
+The parser keeps the stream configuration (layout, scaling and correction
+table), which configuration packets update in stream order and at once. Each
+working set has its own copy, loaded from the stream configuration when a
+parameter set's header is accepted into it. A set waits at its header until
+its working set has been released and its last Gaussian has left the
+mergers, so a copy is never replaced under work in flight. The working-set
+number travels down the pipeline with each Gaussian and selects the copy in
+the accumulator and the mergers.
+
+A configuration packet therefore never waits and never reaches a set that is
+already loaded. The third copy costs about 530 flops and removes the ordering
+hazard of a two-copy scheme, in which a packet that arrives while one working
+set is empty updates only that set's copy.
+
+Pipeline
+~~~~~~~~
+
+The sequencer issues one 128-bit parameter word and one frame word per
+cycle. Both reach the lane inputs through three register stages after the
+SRAM output:
+
+#. a capture register at the macros' pin channel, which for the parameters
+   selects the working set inside each half of the bank row
+#. a central select register, which picks the west or east bank pair
+#. lane input registers, replicated for each frame column
+
+A lane takes ``|x - mean|`` (8 bits), squares it (16 bits) and multiplies the
+square by the precision as two 8x8 products, one for each byte of the square.
+Products and the column sum stay in carry-save form across stage boundaries.
+The accumulator adds the five chunks, resolves the sum with one
+carry-propagate add, shifts it and subtracts it from the constant. No
+arithmetic stage holds more than about six XOR levels or more than one
+carry-propagate add, which leaves room for the kit update.
+
+The log-add loop has five stages (difference and maximum, magnitude and
+index, table read, interpolation product, final add), so it closes in exactly
+the five cycles between two components of a state.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the north edge and ``fab_clk`` at the south edge. The
+fabric tree runs along the bank row to the loader's fabric side and to both
+pass-through fences. Port registers of each clock are balanced to within
+30 ps of that clock's mean arrival. SRAM clock pins are taken from early
+leaves of the core tree, and their input registers sit beside the pins, so
+the macros' 50 ps hold is met without buffer chains.
+
+Each domain synchronizes its own reset (asynchronous assertion, release on
+the second edge) and takes a copy of the other domain's reset through a
+two-flop synchronizer, which synchronizes assertion and release alike. The
+fabric side drives ``prm_ready`` from a flop, cleared by the synchronized
+copy of the core reset, so the framer and the sender always agree on which
+beats were transferred. The core side reacts to a fabric reset only through
+its synchronized copy, so loader state that survives the reset changes on
+clock edges. The FIFO's write pointer is cleared only after the core side has
+stopped reading.
+
+Every clock gate is enabled while its domain is in reset, so the synchronous
+reset reaches the flops behind it.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The longest chain that a reset must clear is the FIFO round trip of a fabric
+reset: two ``core_clk`` edges to synchronize it into the core, the core's read
+side stopping, and two ``fab_clk`` edges to return the acknowledgement before
+the write pointer is cleared, about ``3 x 0.943 + 3 x 1.25 = 6.6`` ns with the
+edges' phase taken at its worst. Adding the clock gates' latches and the
+reset synchronizers' own two edges, 40 ns (32 fabric cycles) leaves a wide
+margin while staying short for the chip's reset sequence.
+
+Timing budget
+-------------
+
+At the SS corner an SDFHx1 costs about 110 ps of clock-to-output and setup in
+LVT. Flops and clock buffers are LVT. A core stage of 943 ps less 28 ps of
+setup uncertainty, about 40 ps of 5% derate and 110 ps of flop overhead
+leaves about 765 ps for logic and wire, planned as 750 ps. Arithmetic stages
+keep about 100 ps of that unused at freeze for the kit update. SLVT serves
+only logic paths that fail otherwise, and its share is counted after every
+repair against the 25% ceiling.
+
+The macros have only a typical view and are derated by 10%, so a read is
+about 240 ps and leaves the capture stage most of its cycle.
+
+.. list-table:: Port budgets inside the block
+   :header-rows: 1
+
+   * - ports
+     - period
+     - outside
+     - uncertainty
+     - inside
+   * - decoder links
+     - 943
+     - 380
+     - 28
+     - 535
+   * - parameter stream
+     - 1250
+     - 550
+     - 38
+     - 662
+   * - pass-through in, between stages, out
+     - 1250
+     - 625, 0, 625
+     - 38
+     - 587, 1212, 587
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall, long side east-west,
+sized so that the scan netlist's standard cells and the macros fill 52% of
+the core. The macros take 8,578.5 um2 (ten 16.72 x 42.0 um and one
+33.25 x 46.8 um). With about 7,500 um2 of cells the core is about 250 by
+125 um. The floorplan script computes the outline from the synthesized
+netlist.
+
+Macros keep orientation R0 or MY, since their M4 pins would be unreachable
+after a rotation.
+
+- The bank row runs along the south edge. It holds four bank-pair units,
+  each of two banks whose pins face a shared channel with the pair's capture
+  and write registers. Pair 0 of both working sets lies west of the centre
+  and pair 1 east of it, so each stream beat writes half its data to each
+  side. The loader sits in the centre gap above the ``prm_*`` pins.
+- A bank data strip above the bank row carries the two selected 128-bit read
+  words to the central select register and the write words out from the
+  loader, with cells held to low density.
+- In the upper region the frame macro sits at the centre with a channel of
+  at least 15 um on its pin side. Frame columns lie west and east of it,
+  each with its lanes, column sum, accumulator and merger. The two score
+  macros sit at the north-east beside the ``scr_*`` pins, and the sequencer
+  and link inputs under the ``frm_*`` and ``req_*`` pins.
+- The ``pt_*`` pins lie on the west and east edges within the bank row's
+  height. The bus runs on M6 over the bank row, where the macros block only
+  M1 to M4. Stage 1 sits in a region fence about a quarter of the width from
+  the west edge and stage 2 a quarter from the east edge, between bank-pair
+  units.
+
+Power grid
+----------
+
+M1 rails with M2 followpins feed the rows. M5 and M6 straps reach the
+macros' M4 rails and leave M6 over the bank row mostly free for the
+pass-through bus. An M8 and M9 mesh carries the block's supply pins. Static
+drop must stay under 3% of 0.63 V (18.9 mV) at SS, with 2 mW for each
+parameter bank, 3 mW for the frame macro and 2 mW for each score macro (the
+score macros share the banks' macro type, so sign-off counts them at the
+banks' 2 mW, which only adds margin).
+
+Scan
+----
+
+Every functional flop but the reset synchronizers' is a scan flop. Eight
+chains are stitched by location after global placement, balanced within
+10%, each in one clock domain, and none ends on a synchronizer's first
+stage. Shift runs at 100 MHz on both clocks, with ``scan_en`` on every scan
+flop and every clock gate's test enable.
+
+Kit update
+----------
+
+The kit update withdraws XOR2 and XNOR2 at xp5 and x1, and the AOI and OAI
+cells with three input groups (AOI211 to AOI333 and the same OAI) in every
+threshold flavour, and raises M1 to M7 capacitance by 10%. It is applied as
+an ECO on the routed database. At SS an XOR2x2 is 8 to 10 ps slower than an
+XOR2x1 and an XNOR2x2 12 to 15 ps slower, so an arithmetic stage of six XOR
+levels can lose about 100 ps, which the planned margin absorbs.
