@@ -96,9 +96,19 @@ Resets
 ------
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and must be held
-low for at least 40 ns with both clocks running. Each domain synchronizes its
-own reset and the other domain's. The pass-through stages take no reset, so
-the bus owner's traffic passes through either reset.
+low for at least 40 ns with both clocks running, and both are asserted
+together at power-up. Each domain synchronizes its own reset, and the fabric
+side takes a synchronized copy of the core reset. The pass-through stages
+take no reset, so the bus owner's traffic passes through either reset.
+
+The parameter sender must follow two rules around resets:
+
+- After a fabric reset it starts again at the header of the packet that the
+  reset cut. Every beat transferred before the reset is delivered.
+- After a core reset it finishes the packet in progress, which is dropped,
+  and sends the three configuration packets and the parameter sets again. A
+  packet whose header was transferred within three fabric cycles after the
+  fall of ``core_rst_n`` is dropped whole, so the sender resends it too.
 
 Power
 -----

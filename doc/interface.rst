@@ -342,9 +342,15 @@ Resets
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and each must
 be held low for at least 40 ns with both clocks running. Both clocks run while
-either reset is low. At power-up both resets are asserted together. Each domain's logic leaves reset on the second or third
-edge of its clock after the release. The pass-through stages take neither
-reset.
+either reset is low. At power-up both resets are asserted together. The
+pass-through stages take neither reset.
+
+Each domain's logic leaves reset on the second edge of its clock after the
+release, or on the third if the release falls within a setup time of an
+edge. ``frm_ready``, ``req_ready``, ``scr_valid`` and ``prm_ready`` are 0 up
+to and including the third edge of their clock after the release of a reset
+that clears the logic behind them, so the first transfer after a reset comes
+on the fourth edge at the earliest.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``frm_ready``, ``req_ready`` and ``scr_valid`` fall as soon as ``core_rst_n``

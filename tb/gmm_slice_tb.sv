@@ -547,8 +547,8 @@ module gmm_slice_tb;
     pt_in_data <= data;
   end
 
-  // no port takes a beat while the logic behind it is in reset, which lasts until the second edge
-  // after the release at the earliest
+  // no port takes a beat while the logic behind it is in reset, and readies stay low up to and
+  // including the third edge after the release
   always @(posedge core_clk) begin
     if (core_window && core_cycles > 2) begin
       if (frm_ready !== 1'b0) begin
@@ -562,7 +562,7 @@ module gmm_slice_tb;
       end
       if (core_released) begin
         core_edges_after++;
-        core_window = core_edges_after < 2;
+        core_window = core_edges_after < 3;
       end
     end
   end
@@ -574,7 +574,7 @@ module gmm_slice_tb;
       end
       if (fab_released) begin
         fab_edges_after++;
-        fab_window = fab_edges_after < 2;
+        fab_window = fab_edges_after < 3;
       end
     end
     if (core_window_fabric) begin
@@ -585,7 +585,7 @@ module gmm_slice_tb;
       end
       if (core_released_fabric) begin
         core_fab_edges_after++;
-        core_window_fabric = core_fab_edges_after < 2;
+        core_window_fabric = core_fab_edges_after < 3;
       end
     end
   end
