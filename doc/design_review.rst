@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan added cases
+S1 to S5. Every case below failed on the plan as first written. The table
+gives the fix that the design carries and the test or run that covers it.
+Runs named in the last column are runs of the top-level testbench
+(``tb/runs.txt``) unless another check is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A reset of one domain in mid-packet leaves the parser reading data
+       as headers, or the framer and parser disagree on the packet length.
+     - Framing lives on the fabric side, reset only by ``fab_rst_n``. A
+       257th FIFO bit marks each packet's first beat, and the parser ignores
+       beats until a marked one. After a core reset, sets are skipped until
+       all three configuration types have arrived again.
+     - ``reset_fabric``, ``reset_core``, ``reset_both`` (beats 0, 1, 100
+       and 254 of a set, inside a table packet)
+   * - R2
+     - high
+     - ``core_rst_n`` falls just before an edge with a link's valid and
+       ready high, and the beat is taken while the logic behind it is
+       cleared.
+     - Reset synchronizers of asynchronous-clear flops, kept off the scan
+       chains. ``frm_ready``, ``req_ready`` and ``scr_valid`` are ANDed with
+       the core domain's asynchronously asserted reset.
+     - ``reset_edges`` (eight offsets across a period, valid held high)
+   * - R3
+     - high
+     - A fabric reset clears the pass-through stages and drops beats of a
+       bus that has no ready.
+     - The pass-through takes no reset and reloads every cycle.
+     - pass-through check in every run, across every reset
+   * - R4
+     - high
+     - A configuration packet applied once no set holds parameters reaches
+       the last Gaussians of the previous set in the mergers.
+     - Configuration is copied per working set and selected by a set tag
+       that travels with each Gaussian.
+     - ``config`` (configuration between sets at M of 1 and 32),
+       ``workload`` (a layout packet before every set, at 95% of F/5)
+   * - R5
+     - high
+     - The constant slot is scored as a mean and precision of lane 7, and
+       the score depends on the ignored fortieth feature.
+     - The constant slot's product is forced to zero and the slot goes to
+       the accumulator as the constant.
+     - ``config`` (random fortieth features, zero precisions), lane array
+       unit bench
+   * - R6
+     - high
+     - The kit update's slower XOR cells cost a stage with ten XOR levels
+       80 to 150 ps.
+     - At most about six XOR levels and one carry-propagate add per stage,
+       carry-save across stages, 100 ps unused at freeze.
+     - per-stage slack of the lane array's own synthesis with the withdrawn
+       cells barred; the ECO dry run on the routed database is not yet run
+   * - R7
+     - high
+     - The pass-through and the loader's write bus together need 95% of M6
+       over a bank.
+     - The pass-through alone uses M6 over the bank row. Read and write
+       words run in the bank data strip above it.
+     - global route of the placed design (no overflow, M6 over the bank row
+       at most 80% at its busiest cut), recorded in ``runs/``
+   * - R8
+     - medium
+     - Flops behind a clock gate whose enable is low during reset keep an
+       unknown value, so ``scr_valid`` is unknown after reset.
+     - Every clock gate is enabled while its domain is in reset. The FIFO
+       entries hold no reset and stay gated, because a fabric reset must not
+       overwrite words that the core side still reads.
+     - four-state runs of the testbench in the simulator (no control output
+       unknown after reset)
+   * - R9
+     - medium
+     - Scores wait for a second frame set because no handover fires, or a
+       word in flight lands in a buffer that was just handed over.
+     - Three handover triggers, and a score slot reserved for each request
+       and group at issue.
+     - ``config`` (a working set shared by two frame sets, with a bound on
+       the wait), ``stall`` (score link held off for 4,500 cycles at M=1)
+   * - R10
+     - medium
+     - The kit's model of the 256x64 ORs each write into the old word.
+     - The project's memory models replace the word, and the sign-off
+       configuration names them.
+     - ``workload`` (each working set refilled twice, thousands of score
+       words through both buffers)
+   * - R11
+     - medium
+     - SLVT flops and clock buffers would take most of the 25% SLVT ceiling.
+     - LVT flops and clock buffers, SLVT only on failing logic paths.
+     - SLVT share after synthesis (0%) and placement (0.7%), in ``runs/``
+   * - R12
+     - medium
+     - The loader fills the centre gap of the bank row beyond 65%.
+     - The gap is sized from the loader's synthesized area at 65% density.
+     - floorplan script and its check
+   * - R13
+     - medium
+     - A frame set scored against few Gaussians loses 1/N of the cycles to
+       frame writes.
+     - The loss is stated as 1/N and the workload is built at the operating
+       point.
+     - ``workload_small`` (N of 8 and 32), ``workload`` (N of 96 to 102)
+   * - R14
+     - low
+     - A rule of "three digits in the name" withdraws the wrong AOI and OAI
+       cells.
+     - The withdrawn cells are listed by their input groups.
+     - the ECO script's report of withdrawn cells (not yet written)
+   * - S1
+     - high
+     - A scaling packet that arrives while one working set is empty updates
+       only that set's copy, and the next set in the other working set is
+       scored with the old scaling.
+     - The parser keeps a stream configuration, which packets update at
+       once, and each set copies it at its header.
+     - ``config`` (scaling that arrives while a working set is empty)
+   * - S2
+     - high
+     - ``prm_ready`` gated directly by ``core_rst_n`` falls within a cycle,
+       and the sender and framer disagree on whether a beat was taken.
+     - ``prm_ready`` comes from a fabric flop, cleared by a copy of the core
+       reset synchronized on both edges. Beats taken before it falls are
+       counted and dropped.
+     - ``reset_edges``, loader unit bench
+   * - S3
+     - high
+     - After a fabric reset the sender cannot tell whether its last set was
+       loaded, and requests bind to the wrong set.
+     - Only a core reset clears the FIFO, so every beat taken before a
+       fabric reset reaches the parser and the sender restarts at the cut
+       packet. Sets and requests carry a set number, a repeated set is
+       skipped, and a request for another set reads -32768.
+     - ``reset_fabric`` (a reset in each of eight core cycles after a set's
+       last beat), ``malformed`` (requests for another set)
+   * - S4
+     - medium
+     - A release without a state produces no word, so no handover fires and
+       a decoder that waits for its scores hangs.
+     - A buffer with words is handed over whenever no Gaussian is in the
+       pipeline and no request is being scored.
+     - ``config`` (a decoder that waits for its words and releases between
+       frame sets)
+   * - S5
+     - medium
+     - The core's copy of ``fab_rst_n``, asserted asynchronously, reaches
+       loader flops on one side of an edge and not the other.
+     - The core domain takes no copy of the fabric reset. A fabric reset
+       reaches the core side only as stream data.
+     - ``reset_fabric``, ``reset_edges``

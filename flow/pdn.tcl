@@ -1,0 +1,53 @@
+source [file dirname [info script]]/settings.tcl
+
+read_design_db 1_floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M6 straps start above the bank data strip, so the pass-through bus has M6 over the bank row
+set bank_top 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && [[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set top [[$inst getBBox] yMax]
+    if {$bank_top == 0 || $top < $bank_top} {
+      set bank_top $top
+    }
+  }
+}
+set core_ly [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set m6_offset [expr {double($bank_top) / $dbu + $macro_halo + $strip_height - $core_ly}]
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the kit's deck wants wider cut spacing on V6 and between M8 and M9 than the default via arrays give
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros: M5 straps across their M4 rails
+define_pdn_grid -name macros -macro -cells $macro_masters -halo $macro_halo -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_stage 2_pdn

@@ -1,0 +1,31 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [file normalize $::env(BUILD_DIR)]
+set stage 4_place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [concat [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
+               $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_64x256.lef] {
+  read_lef $lef
+}
+read_def $build_dir/$stage.def
+
+# cells, macros, fences and pins; supply and signal wiring would hide them at this size
+set options {
+  {Nets/* false} {Layers/* false} {Layers/M4 true} {Instances/Physical/* false} {Misc/Regions true}
+}
+# a routed stage shows its signal and clock wiring instead, over the macros
+if {[info exists ::env(ROUTED)]} {
+  set options {
+    {Nets/* false} {Nets/Signal true} {Nets/Clock true} {Layers/* false} {Layers/M2 true} {Layers/M3 true}
+    {Layers/M4 true} {Layers/M5 true} {Layers/M6 true} {Layers/M7 true} {Instances/StdCells/* false}
+    {Instances/Physical/* false}
+  }
+}
+set display {}
+foreach option $options {
+  lappend display -display_option $option
+}
+save_image -width 1200 {*}$display $build_dir/$stage.png

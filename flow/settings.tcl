@@ -1,0 +1,134 @@
+set_thread_count 4
+
+set design gmm_slice
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+file mkdir $build_dir
+
+set netlist build/synth/gmm_slice.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set sdc_func constraints/gmm_slice.func.sdc
+if {[info exists ::env(SDC_FUNC)]} {
+  set sdc_func $::env(SDC_FUNC)
+}
+
+# views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {L R SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x64 fakeram7_64x256}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# slow corner only: placement is judged at SS
+set libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib} {
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+lappend libs {*}$macro_libs
+
+proc read_views {} {
+  foreach lib $::libs {
+    read_liberty $lib
+  }
+}
+
+# constraint warnings are kept, so that the placed design's checks can fail on them
+proc read_design_db {name} {
+  read_views
+  read_db $::build_dir/$name.odb
+  with_output_to_variable ::sdc_log {
+    read_sdc $::sdc_func
+  }
+  puts -nonewline $::sdc_log
+  source $::platform_dir/setRC.tcl
+}
+
+# names as written in the netlist, without the escapes of bus brackets
+proc inst_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# flops stay scan flops of the LVT flavour through every repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDFH*_R SDFH*_SL DHL* DLL* ICG*}
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.52
+set aspect_ratio 2.0
+set core_margin 1.08
+set macro_halo 2.0
+set pair_channel 11.0
+set strip_height 12.0
+set strip_density 30
+set loader_density 0.65
+set frame_channel 15.0
+set fence_density 0.5
+set fence_min_width 4.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# macro roles
+# Bank units are listed west to east, and the first bank of a unit by name is mirrored.
+set bank_units {
+  g_set?0?.u_west.*
+  g_set?1?.u_west.*
+  g_set?0?.u_east.*
+  g_set?1?.u_east.*
+}
+set score_pattern u_score_buffer.*
+set loader_pattern u_loader.*
+set passthrough_pattern u_passthrough.*
+
+# pins, as shares of the core width on the north and south edges
+set pin_layer_vertical M5
+set pin_layer_horizontal M6
+set north_pins {
+  {frm_*  0.22 0.40}
+  {core_clk core_rst_n 0.41 0.43}
+  {req_*  0.44 0.62}
+  {scan_* 0.64 0.72}
+  {scr_*  0.80 0.96}
+}
+set south_pin_pitch 0.144
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 21.6
+
+# placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains 8
+set scan_balance 0.10
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_flop_suffix _ASAP7_75t_L
+set sync_first_pattern *.first_stage*
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_fanout 24
