@@ -182,3 +182,104 @@ $(LAYOUT_DIR)/7_final.png: $(LAYOUT_DIR)/routed_picture.sha256
 	STAGE=7_final ROUTED=1 BUILD_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/routed_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
+
+# kit update, dry run on a routed database
+# The database is copied into the dry run's own folder first, so the layout can be rebuilt meanwhile.
+.PHONY: eco-dry-run
+
+ECO_DRY_DIR = $(BUILD)/eco_dry
+ECO_DRY_SOURCE ?= $(BUILD)/layout/7_final.odb
+KIT_FILES = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
+  $(foreach group,AO OA SIMPLE INVBUF SEQ,$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_*_nldm_*.lib*)))
+
+eco-dry-run: $(ECO_DRY_DIR)/eco_dry_run.rpt
+
+$(ECO_DRY_DIR)/kit.sha256: FORCE
+	$(call stamp,scripts/kit_update.py $(KIT_FILES),$(PLATFORM_DIR))
+
+$(ECO_DRY_DIR)/kit/withdrawn.txt: $(ECO_DRY_DIR)/kit.sha256
+	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_DRY_DIR)/kit
+
+$(ECO_DRY_DIR)/eco_dry_run.sha256: $(ECO_DRY_DIR)/kit/withdrawn.txt FORCE
+	$(call stamp,$(ECO_DRY_SOURCE) $(ECO_DRY_DIR)/kit/* $(FUNC_SDC) constraints/$(TOP).shift.sdc $(ROUTE_SCRIPTS) flow/eco_dry_run.tcl,$(layout_versions))
+
+$(ECO_DRY_DIR)/eco_dry_run.rpt: LAYOUT_DIR = $(ECO_DRY_DIR)
+$(ECO_DRY_DIR)/eco_dry_run.rpt: $(ECO_DRY_DIR)/eco_dry_run.sha256
+	cmp -s $(ECO_DRY_SOURCE) $(LAYOUT_DIR)/7_final.odb || cp $(ECO_DRY_SOURCE) $(LAYOUT_DIR)/7_final.odb
+	$(call run_layout,eco_dry_run)
+
+# scan shift and four-state reset simulation
+# The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
+SCAN_DIR = $(BUILD)/scan_sim
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CELLS = $(SCAN_DIR)/cells
+KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_MODELS = $(SCAN_CELLS)/*.v sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
+RESET_BAD_DIR = $(SCAN_DIR)/reset_bad
+
+.PHONY: scan-models scan-netlist-present scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+
+scan-models:
+	test -n "$(KIT_CELL_MODELS)"
+	rm -rf $(SCAN_CELLS) && mkdir -p $(SCAN_CELLS)
+	for model in $(KIT_CELL_MODELS); do \
+	  for vt in L R SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(SCAN_CELLS)/$$(basename $$model .v)_$$vt.v || exit 1; \
+	  done; \
+	done
+
+# the placed netlist is not rebuilt here, because that would rerun the layout
+scan-netlist-present:
+	@test -f $(SCAN_NETLIST) || { echo "$(SCAN_NETLIST) is missing: make -o $(SYNTH_NETLIST) place"; exit 1; }
+
+# Lengths and parities come from tracing the netlist. The fabric clock runs in phase with the core
+# clock, then 3 ns behind it, which a chain that changes domain survives only through its lockup latch.
+scan-sim: scan-netlist-present scan-models
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_MODELS) --plusargs $(SCAN_DIR)/chains.f
+	tools/scan_poppy.sh $(SCAN_NETLIST) $(SCAN_DIR)/chains.f $(SCAN_CELLS) $(SCAN_DIR)/shift_in_phase.log \
+	  +fab_offset_ns=0 +seed=1
+	tools/scan_poppy.sh $(SCAN_NETLIST) $(SCAN_DIR)/chains.f $(SCAN_CELLS) $(SCAN_DIR)/shift_skewed.log \
+	  +fab_offset_ns=3 +seed=2
+
+# each broken copy must fail both the trace and the shift, which expects the intact chains
+scan-sim-selftest: scan-netlist-present scan-models
+	rm -rf $(SCAN_DIR)/selftest && mkdir -p $(SCAN_DIR)/selftest
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_MODELS) \
+	  --plusargs $(SCAN_DIR)/selftest/chains.f > $(SCAN_DIR)/selftest/intact.txt
+	python3 scripts/scan_break.py $(SCAN_NETLIST) $(SCAN_DIR)/selftest --models $(SCAN_MODELS)
+	for case in swapped open no_lockup; do \
+	  netlist=$(SCAN_DIR)/selftest/$$case.v; \
+	  if python3 scripts/scan_chains.py $$netlist --models $(SCAN_MODELS) > $(SCAN_DIR)/selftest/$$case.trace; then \
+	    cat $(SCAN_DIR)/selftest/$$case.trace; echo "$$case: the trace passed a broken netlist"; exit 1; \
+	  fi; \
+	  grep -E '^(error|SCAN)' $(SCAN_DIR)/selftest/$$case.trace | sed "s/^/$$case: /"; \
+	  if tools/scan_poppy.sh $$netlist $(SCAN_DIR)/selftest/chains.f $(SCAN_CELLS) $(SCAN_DIR)/selftest/$$case.log \
+	    +fab_offset_ns=3 > $(SCAN_DIR)/selftest/$$case.shift; then \
+	    cat $(SCAN_DIR)/selftest/$$case.shift; echo "$$case: the shift passed a broken netlist"; exit 1; \
+	  fi; \
+	  grep -v ' 0 errors' $(SCAN_DIR)/selftest/$$case.shift | sed "s/^/$$case: /"; \
+	done
+	@echo "scan selftest: every broken netlist failed"
+
+reset-sim:
+	tools/bench_poppy.sh
+
+# The score buffer's occupancy count loses its reset in a copy of the sources, and the same bench
+# script runs from that copy, so scr_valid is unknown once the reset ends and every run must fail.
+reset-sim-selftest:
+	rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)/tools $(RESET_BAD_DIR)/tb
+	cp -r rtl sim $(RESET_BAD_DIR)/
+	cp tb/gmm_slice_tb.f tb/gmm_slice_tb.sv tb/runs.txt $(RESET_BAD_DIR)/tb/
+	ln -s $(CURDIR)/tests $(RESET_BAD_DIR)/tests
+	ln -s $(CURDIR)/tools/bench_poppy.sh $(RESET_BAD_DIR)/tools/bench_poppy.sh
+	sed -i "s/^      out_count <= 2'd0;$$/      out_count <= out_count;/" $(RESET_BAD_DIR)/rtl/gmm_score_buffer.sv
+	test "$$(diff rtl/gmm_score_buffer.sv $(RESET_BAD_DIR)/rtl/gmm_score_buffer.sv | grep -c '^>')" = 1
+	if $(RESET_BAD_DIR)/tools/bench_poppy.sh > $(RESET_BAD_DIR)/verdicts.txt; then \
+	  cat $(RESET_BAD_DIR)/verdicts.txt; echo "reset selftest: the bench passed a flop without its reset"; exit 1; \
+	fi
+	cat $(RESET_BAD_DIR)/verdicts.txt
+	! grep -q 'BENCH PASS' $(RESET_BAD_DIR)/verdicts.txt
+	test "$$(grep -l 'unknown control output.*scr_valid x' $(RESET_BAD_DIR)/build/tb/logs/poppy_*.log | wc -l)" \
+	  = "$$(wc -l < tb/runs.txt)"
+	@echo "reset selftest: every run failed"

@@ -28,6 +28,8 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+# m7 straps take the m6 to m8 stack: a direct m6-m8 via array broke the cut spacing and metal width rules
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $mesh_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -35,8 +37,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the kit's deck wants wider cut spacing on V6 and between M8 and M9 than the default via arrays give
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: M5 straps across their M4 rails
@@ -44,7 +47,7 @@ define_pdn_grid -name macros -macro -cells $macro_masters -halo $macro_halo -vol
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 

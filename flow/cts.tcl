@@ -1,0 +1,134 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/route_settings.tcl
+
+read_stage_db 4_place
+read_func_sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+# a buffer at every port that switches
+buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
+detailed_placement
+
+# SRAM clock pins off the tree
+# They are hung on early leaves once the tree stands, so that the 50 ps hold of their inputs comes from
+# the clock and not from buffer chains.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [inst_name $inst]] -filter is_clock] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lappend sram_clocks [list $inst $iterm [[$iterm getNet] getName] [get_full_name $pin]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# clock trees
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clocks on early leaves
+# Each SRAM takes the tree net of its own clock, ungated and within reach, whose arrival at SS comes nearest
+# to the registers' mean less the lead, through a buffer of its own so that the pin's load stays off the tree.
+proc ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc root_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set ::clock_tree_built 1
+set candidates {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [ungated $net]
+      && [llength [[[[$driver getInst] findITerm A] getNet] getBTerms]] == 0} {
+    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    lassign [[$driver getInst] getLocation] x y
+    dict lappend candidates [root_port $net] [list $net $name $x $y]
+  }
+}
+foreach entry $sram_clocks {
+  lassign $entry inst iterm clock_net pin_name
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1.5 : 1.5}]
+  set target [expr {[mean_clock_arrival $clock_net slow] - $sram_clock_lead}]
+  set nearby {}
+  foreach candidate [dict get $candidates $clock_net] {
+    lassign $candidate net name x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance <= $sram_clock_reach} {
+      lappend nearby $net
+    }
+  }
+  if {[llength $nearby] == 0} {
+    error "cts: no ungated tree net of $clock_net within $sram_clock_reach um of [inst_name $inst]"
+  }
+  $iterm connect [lindex $nearby 0]
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($pin_x) / $dbu + $side}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock]
+  set input [$block findITerm [get_full_name $buffer]/A]
+  set best ""
+  set best_gap 1e9
+  foreach net $nearby {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set gap [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best $net
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts [format "cts: %s clocked from %s, %.1f ps from the aim" [inst_name $inst] [$best getName] $best_gap]
+}
+estimate_parasitics -placement
+
+# port budgets follow the tree
+read_modes
+estimate_parasitics -placement
+report_slvt cts
+
+# repair: setup at SS, hold at FF and in shift
+repair_design
+repair_timing -setup
+report_slvt "cts setup repair"
+repair_timing -hold -hold_margin $hold_margin
+report_slvt "cts hold repair"
+detailed_placement
+global_connect
+check_placement
+estimate_parasitics -placement
+
+report_clock_figures $build_dir/5_cts.clocks.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} > $build_dir/5_cts.timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} >> $build_dir/5_cts.timing.rpt
+write_stage 5_cts
+write_summary 5_cts - -

@@ -1,0 +1,289 @@
+set_thread_count 8
+
+# slow and fast corners for the stages after placement
+# The macros have one view, which serves both corners.
+define_corners slow fast
+set corner_libs {}
+foreach corner {slow fast} process {SS FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      dict lappend corner_libs $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $process]
+    }
+  }
+  dict lappend corner_libs $corner {*}$macro_libs
+}
+
+proc read_corner_views {} {
+  dict for {corner files} $::corner_libs {
+    foreach lib $files {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_stage_db {name} {
+  read_corner_views
+  read_db $::build_dir/$name.odb
+}
+
+proc read_func_sdc {} {
+  with_output_to_variable ::sdc_log {
+    read_sdc $::sdc_func
+  }
+  puts -nonewline $::sdc_log
+}
+
+# both modes once the tree stands: functional at the slow and fast corners, and shift at both
+# Shift times the two clocks as one, so its hold checks between them are met only if the flow sees them.
+set sdc_shift constraints/gmm_slice.shift.sdc
+proc read_modes {} {
+  set ::clock_tree_built 1
+  set_mode func
+  read_func_sdc
+  set_propagated_clock [all_clocks]
+  if {[lsearch [lmap scene [sta::scenes] {$scene name}] shift_slow] < 0} {
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty [dict get $::corner_libs slow]
+    define_scene shift_fast -mode shift -liberty [dict get $::corner_libs fast]
+  }
+  read_sdc -mode shift $::sdc_shift
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# slack figures: worst, total of the failing ends and their count, over the ends of one corner
+proc corner_slack {corner side} {
+  set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach end $ends {
+    set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+  }
+  set worst [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+  return [list [sta::time_sta_ui [[lindex $worst 0] slack]] $total [llength $ends]]
+}
+
+proc cell_counts {} {
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $area [expr {100.0 * $slvt / $cells}]]
+}
+
+# one line per stage for the table of runs
+proc write_summary {stage overflow drc} {
+  lassign [corner_slack slow max] wns tns failing
+  lassign [corner_slack fast min] hold_wns hold_tns hold_failing
+  set shift_hold [tcl::mathfunc::min [lindex [corner_slack shift_slow min] 0] [lindex [corner_slack shift_fast min] 0]]
+  lassign [cell_counts] cells area slvt
+  set line [format "%s: setup WNS %.1f ps, TNS %.1f ps (SS); hold WNS %.1f ps (FF), %.1f ps in shift; overflow %s;\
+    DRC %s; %d cells, %.1f um2, SLVT %.1f%%" $stage $wns $tns $hold_wns $shift_hold $overflow $drc $cells $area $slvt]
+  puts $line
+  set file [open $::build_dir/$stage.summary w]
+  puts $file $line
+  close $file
+}
+
+# clock trees
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 75
+set clock_max_skew 40
+# SRAM clocks hang on tree nets this much ahead of the registers' mean arrival at SS, behind a buffer of their own
+set sram_clock_lead 60
+set sram_clock_reach 150
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set hold_margin 10
+
+# clock figures: per clock and corner the registers' mean, earliest and latest arrival, and how far the
+# registers on port paths lie from the mean, macros left out as in sign-off
+proc port_registers {} {
+  set found {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+                 -endpoint_path_count 1] {
+    if {[lsearch -exact [lmap clock [all_clocks] {get_name $clock}] [$end path_group_name]] < 0} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [[get_property $end endpoint] instance]] {
+      if {[get_property $pin is_register_clock]} {
+        dict set found [get_full_name $pin] 1
+      }
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      dict set found [get_full_name $pin] 1
+    }
+  }
+  return $found
+}
+
+proc report_clock_figures {file_name} {
+  set ports [port_registers]
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+      foreach iterm [$inst getITerms] {
+        dict set macro_pins [inst_name $inst]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+  set report [open $file_name w]
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      if {$corner ni {slow fast}} {
+        continue
+      }
+      set pins [dict filter $pins script {pin time} {expr {![dict exists $macro_pins [get_full_name $pin]]}}]
+      set times [dict values $pins]
+      set mean [::clock_arrival::mean $pins]
+      set worst 0.0
+      set worst_pin ""
+      set count 0
+      dict for {pin time} $pins {
+        if {[dict exists $ports [get_full_name $pin]]} {
+          incr count
+          if {abs($time - $mean) > $worst} {
+            set worst [expr {abs($time - $mean)}]
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+      set line [format "%s %s: %d registers, mean %.1f ps, %.1f to %.1f ps, skew %.1f ps;\
+        %d port registers, farthest %.1f ps from the mean (%s)" $clock $corner [dict size $pins] $mean \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $count $worst $worst_pin]
+      puts $line
+      puts $report $line
+    }
+  }
+  close $report
+}
+
+proc report_slvt {step} {
+  lassign [cell_counts] cells area slvt
+  puts [format "%s: %d cells, %.1f um2, SLVT %.1f%%" $step $cells $area $slvt]
+}
+
+# routing
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set m6_limit 85
+set m6_cut_step 2.0
+set m6_row_adjustment 0.35
+
+proc bank_row_top {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set top 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] && [[$inst getBBox] yMin] < [$core yMin] + [$block getDbUnitsPerMicron]} {
+      set top [expr {max($top, [[$inst getBBox] yMax])}]
+    }
+  }
+  return $top
+}
+
+# M6 over the bank row, from the global route guides: at each cut across the row, the nets whose M6 guides
+# cross it against the M6 tracks within the row's height
+proc report_m6_bank_row {file_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_top [bank_row_top]
+  set m6 [[$block getTech] findLayer M6]
+  set tracks 0
+  foreach grid [$block getTrackGrids] {
+    if {[$grid getTechLayer] eq $m6} {
+      foreach y [$grid getGridY] {
+        if {$y >= [$core yMin] && $y < $row_top} {
+          incr tracks
+        }
+      }
+    }
+  }
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$guide getLayer] eq $m6 && [$box yMin] < $row_top} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set report [open $file_name w]
+  set step [expr {round($::m6_cut_step * $dbu)}]
+  set busiest 0.0
+  set busiest_x 0
+  set over 0
+  for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    set wires 0
+    foreach span $spans {
+      if {[lindex $span 0] < $x && $x < [lindex $span 1]} {
+        incr wires
+      }
+    }
+    set usage [expr {100.0 * $wires / $tracks}]
+    puts $report [format "x %.1f um: %d of %d tracks, %.1f%%" [expr {double($x) / $dbu}] $wires $tracks $usage]
+    if {$usage > $busiest} {
+      set busiest $usage
+      set busiest_x $x
+    }
+    if {$usage >= $::m6_limit} {
+      incr over
+    }
+  }
+  set line [format "M6 over the bank row: %d tracks, busiest cut %.1f%% at x %.1f um, %d cuts at %d%% or more" \
+    $tracks $busiest [expr {double($busiest_x) / $dbu}] $over $::m6_limit]
+  puts $report $line
+  close $report
+  puts $line
+  return $busiest
+}
+
+# the router's checker on the design as it stands; its report lists each violation
+proc count_router_violations {file_name} {
+  detailed_route -check_only -output_drc $file_name
+  set count 0
+  if {[file exists $file_name]} {
+    set report [open $file_name]
+    foreach line [split [read $report] \n] {
+      if {[string match -nocase "*violation type*" $line]} {
+        incr count
+      }
+    }
+    close $report
+  }
+  return $count
+}
+
+# tracks over the adjusted capacity, summed over the congested gcell edges of a congestion report
+proc adjusted_overflow {file_name} {
+  set total 0
+  set report [open $file_name]
+  foreach line [split [read $report] \n] {
+    if {[regexp {congestion:(\d+)} $line -> tracks]} {
+      incr total $tracks
+    }
+  }
+  close $report
+  return $total
+}
