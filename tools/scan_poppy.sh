@@ -10,7 +10,7 @@ shift 4
 
 # timing checks and path delays are off, so the cells' delayed_* wires follow their pins
 status=0
-poppy sim -nospecify --threads 2 --top gmm_slice_scan_tb \
+poppy sim -nospecify --threads 2 --build-threads 2 --top gmm_slice_scan_tb \
   tb/scan/gmm_slice_scan_tb.sv "$netlist" "$models"/*.v sim/fakeram_256x64.sv sim/fakeram7_64x256.sv \
   -f "$chains" "$@" > "$log" 2>&1 || status=$?
 
