@@ -242,23 +242,27 @@ scan-sim: scan-netlist-present scan-models
 	tools/scan_poppy.sh $(SCAN_NETLIST) $(SCAN_DIR)/chains.f $(SCAN_CELLS) $(SCAN_DIR)/shift_skewed.log \
 	  +fab_offset_ns=3 +seed=2
 
-# each broken copy must fail both the trace and the shift, which expects the intact chains
+# each broken copy must fail both the trace and the shift, which expects the intact chains, by their verdicts
+# and not by a crash
 scan-sim-selftest: scan-netlist-present scan-models
 	rm -rf $(SCAN_DIR)/selftest && mkdir -p $(SCAN_DIR)/selftest
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_MODELS) \
 	  --plusargs $(SCAN_DIR)/selftest/chains.f > $(SCAN_DIR)/selftest/intact.txt
 	python3 scripts/scan_break.py $(SCAN_NETLIST) $(SCAN_DIR)/selftest --models $(SCAN_MODELS)
-	for case in swapped open no_lockup; do \
-	  netlist=$(SCAN_DIR)/selftest/$$case.v; \
+	test -f $(SCAN_DIR)/selftest/swapped.v && test -f $(SCAN_DIR)/selftest/open.v
+	for netlist in $(SCAN_DIR)/selftest/*.v; do \
+	  case=$$(basename $$netlist .v); \
 	  if python3 scripts/scan_chains.py $$netlist --models $(SCAN_MODELS) > $(SCAN_DIR)/selftest/$$case.trace; then \
 	    cat $(SCAN_DIR)/selftest/$$case.trace; echo "$$case: the trace passed a broken netlist"; exit 1; \
 	  fi; \
 	  grep -E '^(error|SCAN)' $(SCAN_DIR)/selftest/$$case.trace | sed "s/^/$$case: /"; \
+	  grep -qx 'SCAN TRACE FAIL' $(SCAN_DIR)/selftest/$$case.trace || exit 1; \
 	  if tools/scan_poppy.sh $$netlist $(SCAN_DIR)/selftest/chains.f $(SCAN_CELLS) $(SCAN_DIR)/selftest/$$case.log \
 	    +fab_offset_ns=3 > $(SCAN_DIR)/selftest/$$case.shift; then \
 	    cat $(SCAN_DIR)/selftest/$$case.shift; echo "$$case: the shift passed a broken netlist"; exit 1; \
 	  fi; \
 	  grep -v ' 0 errors' $(SCAN_DIR)/selftest/$$case.shift | sed "s/^/$$case: /"; \
+	  grep -qx 'SCAN FAIL' $(SCAN_DIR)/selftest/$$case.shift || exit 1; \
 	done
 	@echo "scan selftest: every broken netlist failed"
 
