@@ -287,3 +287,28 @@ reset-sim-selftest:
 	test "$$(grep -l 'unknown control output.*scr_valid x' $(RESET_BAD_DIR)/build/tb/logs/poppy_*.log | wc -l)" \
 	  = "$$(wc -l < tb/runs.txt)"
 	@echo "reset selftest: every run failed"
+
+# sign-off: the layout from the sources to GDS, the project's own checks, then the sign-off command
+.PHONY: signoff
+
+signoff: final routed-picture
+	$(MAKE) check-floorplan check-implementation scan-sim reset-sim
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
+
+# SLVT share, pass-through stages, and clock insertion and port-register spread, on the routed netlist
+.PHONY: check-implementation check-implementation-selftest
+IMPLEMENTATION_BAD_DIR = $(BUILD)/check_implementation
+
+check-implementation: $(LAYOUT_DIR)/7_final.gds scan-models
+	python3 scripts/check_implementation.py $(LAYOUT_DIR)/7_final.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
+	  --models $(SCAN_CELLS)/*.v
+
+# each broken copy must fail
+check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
+	python3 scripts/break_implementation.py $(LAYOUT_DIR)/7_final.v $(LAYOUT_DIR)/7_final.clocks.rpt $(IMPLEMENTATION_BAD_DIR)
+	! python3 scripts/check_implementation.py $(IMPLEMENTATION_BAD_DIR)/slvt.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
+	  --models $(SCAN_CELLS)/*.v
+	! python3 scripts/check_implementation.py $(IMPLEMENTATION_BAD_DIR)/crossed.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
+	  --models $(SCAN_CELLS)/*.v
+	! python3 scripts/check_implementation.py $(LAYOUT_DIR)/7_final.v --clocks $(IMPLEMENTATION_BAD_DIR)/spread.rpt \
+	  --models $(SCAN_CELLS)/*.v

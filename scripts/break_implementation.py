@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Write broken copies of the routed netlist and clock report, which check_implementation.py must fail."""
+
+import argparse
+import os
+import re
+
+
+def swap_data_pins(text, first, second):
+    """Swap the D nets of two flops, so that two pass-through bits cross."""
+    pattern = r"(\\{name}\$_DFF_P_\s*\(.*?\.D\()([^)]*)(\))"
+    first_match = re.search(pattern.format(name=re.escape(first)), text, re.S)
+    second_match = re.search(pattern.format(name=re.escape(second)), text, re.S)
+    if not first_match or not second_match:
+        raise SystemExit(f"flops {first} and {second} not found")
+    spans = sorted([(first_match.span(2), second_match.group(2)), (second_match.span(2), first_match.group(2))],
+                   reverse=True)
+    for (start, end), net in spans:
+        text = text[:start] + net + text[end:]
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("clocks")
+    parser.add_argument("out")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(arguments.netlist) as handle:
+        netlist = handle.read()
+    with open(arguments.clocks) as handle:
+        clocks = handle.read()
+
+    with open(os.path.join(arguments.out, "slvt.v"), "w") as handle:
+        handle.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", netlist))
+    with open(os.path.join(arguments.out, "crossed.v"), "w") as handle:
+        handle.write(swap_data_pins(netlist, "u_passthrough.out_data[5]", "u_passthrough.out_data[6]"))
+    with open(os.path.join(arguments.out, "spread.rpt"), "w") as handle:
+        handle.write(re.sub(r"farthest [\d.]+ ps", "farthest 41.0 ps", clocks, count=1))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Hold the routed netlist and the flow's clock report to the targets that sign-off does not measure."""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import Netlist  # noqa: E402
+
+SLVT_LIMIT_PCT = 25.0
+PORT_SPREAD_LIMIT_PS = 30.0
+NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram)")
+CLOCK_LINE = re.compile(
+    r"^(\S+) (\S+): (\d+) registers, mean ([\d.]+) ps, ([\d.]+) to ([\d.]+) ps, skew ([\d.]+) ps; "
+    r"(\d+) port registers, farthest ([\d.]+) ps from the mean")
+
+failures = []
+
+
+def report(name, passed, text):
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+    if not passed:
+        failures.append(name)
+
+
+def check_slvt(netlist):
+    logic = [cell for cell in netlist.cells.values() if not NOT_LOGIC.match(cell)]
+    slvt = [cell for cell in logic if cell.endswith("_SL")]
+    if not logic:
+        report("slvt", False, "no standard cell found")
+        return
+    share = 100.0 * len(slvt) / len(logic)
+    report("slvt", share <= SLVT_LIMIT_PCT,
+           f"{len(slvt)} of {len(logic)} cells are SLVT, {share:.2f}% (at most {SLVT_LIMIT_PCT:.0f}%)")
+
+
+def follow(netlist, net, inverted):
+    """Flop data pins and nets reached from a net through buffers and inverters."""
+    flops = []
+    nets = []
+    pending = [(net, inverted)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        nets.append((net, inverted))
+        for name, pin in netlist.loads.get(net, []):
+            kind = netlist.kind(name)
+            if kind == "scan flop" and pin == "D":
+                flops.append((name, inverted))
+            elif kind in ("buffer", "inverter") and netlist.output_net(name):
+                pending.append((netlist.output_net(name), inverted ^ (kind == "inverter")))
+    return flops, nets
+
+
+def check_passthrough(netlist):
+    bits = [f"data[{bit}]" for bit in range(256)] + ["valid"]
+    problems = []
+    for bit in bits:
+        source = netlist.find(f"pt_in_{bit}")
+        target = netlist.find(f"pt_out_{bit}")
+        flops, _nets = follow(netlist, source, False)
+        stages = []
+        reached = []
+        while len(flops) == 1 and len(stages) < 3:
+            name, inverted = flops[0]
+            stages.append(name)
+            if netlist.clock_root(netlist.pins[name].get("CLK")) != "fab_clk":
+                problems.append(f"{bit}: {name} is not clocked by fab_clk")
+            # the scan flops drive QN, so each stage inverts
+            flops, nets = follow(netlist, netlist.output_net(name), not inverted)
+            reached = [inverted_out for net, inverted_out in nets if net == target]
+        if len(stages) != 2 or flops or not reached:
+            problems.append(f"{bit}: {len(stages)} stages from pt_in to pt_out ({', '.join(stages) or 'none'})")
+        elif reached[0]:
+            problems.append(f"{bit}: pt_out is inverted")
+        elif not (stages[0].startswith("u_passthrough.") and stages[1].startswith("u_passthrough.")):
+            problems.append(f"{bit}: stages outside the pass-through: {', '.join(stages)}")
+    report("passthrough", not problems,
+           f"{len(bits)} bits, {len(problems)} with other than two fab_clk stages"
+           + "".join(f"\n    {problem}" for problem in problems[:10]))
+
+
+def check_clocks(path):
+    found = 0
+    with open(path) as handle:
+        for line in handle:
+            match = CLOCK_LINE.match(line.strip())
+            if not match:
+                report("clocks.report", False, f"line not understood: {line.strip()}")
+                continue
+            found += 1
+            clock, corner = match.group(1), match.group(2)
+            mean, skew, ports, spread = (float(match.group(i)) for i in (4, 7, 8, 9))
+            report(f"clocks.{clock}.{corner}", spread <= PORT_SPREAD_LIMIT_PS,
+                   f"insertion {mean:.1f} ps, skew {skew:.1f} ps, {ports:.0f} port registers within "
+                   f"{spread:.1f} ps of the mean (at most {PORT_SPREAD_LIMIT_PS:.0f})")
+    report("clocks.count", found == 4, f"{found} clock and corner lines (4 expected)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--clocks", required=True, help="the flow's clock report")
+    parser.add_argument("--models", nargs="+", required=True, help="cell models, for pin directions")
+    arguments = parser.parse_args()
+    netlist = Netlist(arguments.netlist, arguments.models)
+    check_slvt(netlist)
+    check_passthrough(netlist)
+    check_clocks(arguments.clocks)
+    if failures:
+        print(f"check_implementation: {len(failures)} failures")
+        sys.exit(1)
+    print("check_implementation: 0 failures")
+
+
+if __name__ == "__main__":
+    main()
