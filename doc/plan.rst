@@ -8,7 +8,8 @@ decoder, and returns log-add merged state scores for every state that the
 decoder requests. The block runs its scoring core on ``core_clk`` at
 1.06 GHz, takes parameters from the memory fabric on ``fab_clk`` at 800 MHz,
 and carries the fabric's 256-bit pass-through bus across its long axis. It is
-built in ASAP7 with 11 SRAM macros and about 48,000 placed cells.
+built in ASAP7 with 11 SRAM macros and about 56,000 placed cells (the
+requirements plan 48,000). It scores three frames per parameter fetch.
 
 What is seen at the ports is specified in the interface specification. This
 document gives the architecture, the clocking, the floorplan and the budgets
@@ -209,9 +210,19 @@ Floorplan
 The outline is a rectangle twice as wide as it is tall, long side east-west,
 sized so that the scan netlist's standard cells and the macros fill 52% of
 the core. The macros take 8,578.5 um2 (ten 16.72 x 42.0 um and one
-33.25 x 46.8 um). With about 7,500 um2 of cells the core is about 250 by
-125 um. The floorplan script computes the outline from the synthesized
-netlist.
+33.25 x 46.8 um). The floorplan script computes the outline from the
+synthesized netlist. At three frames per fetch the scan netlist holds
+7,175 um2 of cells, so the core is 246.24 x 123.12 um
+(sqrt((7,175 + 8,578.5) / 0.52 / 2) = 123.1 um tall).
+
+Frames per fetch
+~~~~~~~~~~~~~~~~
+
+Four frames per fetch gave 47,602 synthesized and 61,027 routed cells,
+three frames 39,117 and 56,492 after the final flow. The lanes set the
+size, so three frames come nearest the planned 48,000, at 0.6 frame-scores
+per cycle against the specification's floor of 0.57. The runs are recorded
+in ``runs/first_synthesis.rst``.
 
 Macros keep orientation R0 or MY, since their M4 pins would be unreachable
 after a rotation.
@@ -235,12 +246,36 @@ after a rotation.
   the west edge and stage 2 a quarter from the east edge, between bank-pair
   units.
 
+Wires at each cut
+~~~~~~~~~~~~~~~~~
+
+Over the bank row M6 has 42.0 / 0.064 = 656 tracks (657 in the router's
+count). The pass-through takes 257 of them (39%), and the grid leaves M6
+over the row free. The read and write words do not cross the row: each
+half selects its set in the capture register at the bank pairs' channel,
+and a cut through the bank data strip carries that half's 128-bit read word
+towards the centre and the loader's 128-bit write word for that pair out
+from it, 256 wires against 250 M4 tracks (12 / 0.048) and 187 M6 tracks
+(12 / 0.064). In the upper region a
+north-south cut west of the frame macro carries the parameter word (128
+bits) and the frame word (3 x 64 bits) to the west columns, about 320
+wires against 2,565 M4 and 1,924 M6 tracks over the 123 um height.
+
+Global route of the final layout showed no overflow, and M6 over the bank
+row reached 46.6% at its busiest cut (``build/layout/6_route.m6.rpt``, run
+``route-2``), against the plan's 85%.
+
 Power grid
 ----------
 
-M1 rails with M2 followpins feed the rows. M5 and M6 straps reach the
-macros' M4 rails and leave M6 over the bank row mostly free for the
-pass-through bus. An M8 and M9 mesh carries the block's supply pins. Static
+M1 rails with M2 followpins feed the rows. M5 straps every 2.7 um reach
+the rows and, over the macros, their M4 rails. The pitch stays under the
+4.5 um of rows between a pass-through fence's macros, which at 5.4 um got
+no strap and dropped 15%. M6 straps start above the bank data strip and
+leave M6 over the bank row free for the pass-through bus. M7 straps every
+21.6 um take the vias from M6 to the M8 and M9 mesh, which carries the
+block's supply pins: a direct M6 to M8 via array broke the deck's cut
+spacing and metal width rules. Static
 drop must stay under 3% of 0.63 V (18.9 mV) at SS, with 2 mW for each
 parameter bank, 3 mW for the frame macro and 2 mW for each score macro (the
 score macros share the banks' macro type, so sign-off counts them at the

@@ -12,6 +12,8 @@ set_wire_rc -clock -layer M5
 
 # a buffer at every port that switches
 buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
+
+buffer_bare_inputs
 detailed_placement
 
 # SRAM clock pins off the tree

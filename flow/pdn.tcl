@@ -28,8 +28,10 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-# m7 straps take the m6 to m8 stack: a direct m6-m8 via array broke the cut spacing and metal width rules
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $mesh_pitch -offset 2.7
+# m7 straps take the m6 to m8 stack: a direct m6-m8 via array broke the cut spacing and metal width rules.
+# They sit midway between m5 straps, because an m7 strap over an m5 strap blocks that strap's stack to m8,
+# which left the rows of a pass-through fence with no way up.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $mesh_pitch -offset 1.38
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

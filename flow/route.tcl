@@ -27,6 +27,7 @@ repair_timing -setup
 report_slvt "route setup repair"
 repair_timing -hold -hold_margin $hold_margin
 report_slvt "route hold repair"
+buffer_bare_inputs
 detailed_placement
 check_placement
 

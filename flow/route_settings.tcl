@@ -108,7 +108,8 @@ set clock_max_skew 40
 set sram_clock_lead 60
 set sram_clock_reach 150
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set hold_margin 10
+# hold is repaired on global-route estimates, and extraction after detailed routing read up to 14 ps less
+set hold_margin 20
 
 # clock figures: per clock and corner the registers' mean, earliest and latest arrival, and how far the
 # registers on port paths lie from the mean, macros left out as in sign-off
@@ -286,4 +287,25 @@ proc adjusted_overflow {file_name} {
   }
   close $report
   return $total
+}
+
+# Repairs can leave an input port's net shared by a buffer and other pins (core_rst_n with the reset
+# synchronizers' clears), so an input still reaching more than one pin or a non-buffer gets its own buffer.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {core_clk fab_clk}} {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] > 1 || ![string match BUF* [$master getName]]} {
+      insert_buffer -net $name -buffer_cell BUFx3_ASAP7_75t_L -buffer_name ${name}_port -net_name ${name}_port
+      puts "input $name buffered"
+    }
+  }
 }

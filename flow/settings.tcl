@@ -112,7 +112,9 @@ set south_pin_pitch 0.144
 # power grid
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+# the m5 pitch stays under the 4.5 um of rows between a pass-through fence's macros: at 5.4 um one
+# fence got no strap and its rails dropped 15%
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_pitch 10.8
 set mesh_width 1.6

@@ -37,11 +37,6 @@ registers = ["u_lane_array.g_column[*].u_column.quad_carry"]
 reason = "bits 25:24 of the stored carries cancel in every sum the column can reach, so the RTL reader folds them away while synthesis keeps their registers"
 
 [[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain to the other"
-
-[[allow]]
 what = "unread_input"
 names = [
   "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]", "req_data[24]",
