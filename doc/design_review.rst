@@ -64,16 +64,16 @@ Runs named in the last column are runs of the top-level testbench
        80 to 150 ps.
      - At most about six XOR levels and one carry-propagate add per stage,
        carry-save across stages, 100 ps unused at freeze.
-     - per-stage slack of the lane array's own synthesis with the withdrawn
-       cells barred; the ECO dry run on the routed database is not yet run
+     - the kit-update dry run on the first routed database (no arithmetic
+       stage lost more than 17 ps), recorded in ``runs/``
    * - R7
      - high
      - The pass-through and the loader's write bus together need 95% of M6
        over a bank.
      - The pass-through alone uses M6 over the bank row. Read and write
        words run in the bank data strip above it.
-     - global route of the placed design (no overflow, M6 over the bank row
-       at most 80% at its busiest cut), recorded in ``runs/``
+     - global route of the final layout (no overflow, M6 over the bank row
+       at most 46.6% at its busiest cut) and the wire counts in the plan
    * - R8
      - medium
      - Flops behind a clock gate whose enable is low during reset keep an
@@ -102,12 +102,13 @@ Runs named in the last column are runs of the top-level testbench
      - medium
      - SLVT flops and clock buffers would take most of the 25% SLVT ceiling.
      - LVT flops and clock buffers, SLVT only on failing logic paths.
-     - SLVT share after synthesis (0%) and placement (0.7%), in ``runs/``
+     - the implementation check's SLVT share on the routed netlist (0.9%)
    * - R12
      - medium
      - The loader fills the centre gap of the bank row beyond 65%.
      - The gap is sized from the loader's synthesized area at 65% density.
-     - floorplan script and its check
+     - floorplan script (gap sized at 65%); the gap's density after
+       placement is not yet measured
    * - R13
      - medium
      - A frame set scored against few Gaussians loses 1/N of the cycles to
@@ -120,7 +121,8 @@ Runs named in the last column are runs of the top-level testbench
      - A rule of "three digits in the name" withdraws the wrong AOI and OAI
        cells.
      - The withdrawn cells are listed by their input groups.
-     - the ECO script's report of withdrawn cells (not yet written)
+     - the kit-update script's report of withdrawn cells found and left
+       (289 and 0 in the dry run)
    * - S1
      - high
      - A scaling packet that arrives while one working set is empty updates

@@ -1,0 +1,6 @@
+Layout pictures
+===============
+
+``gmm_slice_placed.png`` is made by ``make picture`` and
+``gmm_slice_routed.png`` by ``make routed-picture`` (``flow/picture.tcl``),
+both from the layout of run ``signoff-full4``.
