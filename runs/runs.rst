@@ -121,6 +121,18 @@ changes that its record gives.
      - 56,526
      - 8,669.8
 
+   * - make-signoff-1
+     - 4cd6d24
+     - 3
+     - ``make signoff``: own checks pass, sign-off PASS
+     - +108.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 56,526
+     - 8,669.8
+
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
 ``three_frame_signoff.rst``, ``rtl_freeze.rst``. ``signoff.csv`` holds the

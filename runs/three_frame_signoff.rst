@@ -132,3 +132,16 @@ ports can tell either mutant from the design. A third survivor of earlier
 runs, the fabric reset synchronizer's first stage stuck at 1, is caught
 since the bench holds every ready low through the third edge after a
 release.
+
+``make-signoff-1`` (commit ``4cd6d24``)
+---------------------------------------
+
+``make signoff`` found every layout stage up to date, ran the floorplan,
+implementation, scan-shift and four-state reset checks (all passed), and
+then the whole sign-off, which compared its figures with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS gmm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
