@@ -1,6 +1,6 @@
 package gmm_pkg;
 
-  localparam int FRAMES_PER_FETCH = 3;
+  localparam int FRAMES_PER_FETCH = 4;
 
   localparam logic [3:0] PACKET_LAYOUT = 4'd1;
   localparam logic [3:0] PACKET_SCALING = 4'd2;
