@@ -91,6 +91,12 @@ and the five reads of a Gaussian alternate between the pairs. 102 Gaussians
 take 510 of the 512 words. The fill set and the scored set are always
 different banks, so they never meet on a port.
 
+A parameter bank draws read power in every cycle in which its chip enable
+is asserted, so a bank is read only for a word that is used. When a bank's
+chip enable is asserted without a write in one cycle, the capture register
+of its half of the bank row must take that bank's word at the end of the
+next cycle, with the bank's working set selected.
+
 Configuration
 ~~~~~~~~~~~~~
 

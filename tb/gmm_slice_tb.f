@@ -24,3 +24,4 @@ sim/ICGx1_ASAP7_75t_L.sv
 sim/fakeram7_64x256.sv
 sim/fakeram_256x64.sv
 tb/gmm_slice_tb.sv
+tb/gmm_bank_read_check.sv
