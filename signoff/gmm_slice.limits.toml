@@ -66,3 +66,17 @@ min = 0.57
 figure = "scoring_efficiency"
 value = "bench_frame_scores_per_cycle * 5 / bench_frames_per_fetch"
 min = 0.95
+
+# outline: 2:1, long side east-west, 52% starting utilization
+# At four frames per fetch the scan netlist holds about 8,590 um2 of cells beside 8,578.5 um2 of macros,
+# so the core is about 257 x 128.5 um. The window allows about one point of utilization either way.
+[[goal]]
+figure = "die_area_um2"
+min = 33200
+max = 34600
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.98
+max = 2.02
