@@ -9,6 +9,7 @@ EARLY_DIR = $(BUILD)/signoff/$(TOP).early
 
 RTL_FILES ?= rtl/gmm_pkg.sv $(filter-out rtl/gmm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC = constraints/$(TOP).func.sdc
+SHIFT_SDC = constraints/$(TOP).shift.sdc
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST = $(LAYOUT_DIR)/4_place.v
@@ -148,29 +149,37 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 
 # clock trees, routing and the final layout
 # Each stage also leaves a one-line summary (N_stage.summary) for the table of runs.
-.PHONY: cts route final routed-picture
+.PHONY: cts route repair final routed-picture
 
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/6_route.odb
+repair: $(LAYOUT_DIR)/6_repair.odb
 final: $(LAYOUT_DIR)/7_final.gds
 routed-picture: $(LAYOUT_DIR)/7_final.png
 
 ROUTE_SCRIPTS = flow/settings.tcl flow/route_settings.tcl
 
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl,$(layout_versions))
 
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256
 	$(call run_layout,cts)
 
 $(LAYOUT_DIR)/6_route.sha256: $(LAYOUT_DIR)/5_cts.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/5_cts.odb $(FUNC_SDC) $(ROUTE_SCRIPTS) flow/route.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/5_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/route.tcl,$(layout_versions))
 
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha256
 	$(call run_layout,route)
 
-$(LAYOUT_DIR)/7_final.sha256: $(LAYOUT_DIR)/6_route.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/6_route.odb $(FUNC_SDC) $(ROUTE_SCRIPTS) flow/finish.tcl flow/merge_gds.py,$(layout_versions) $(shell klayout -v))
+# setup and hold once more on extracted wires, with the changed nets routed again
+$(LAYOUT_DIR)/6_repair.sha256: $(LAYOUT_DIR)/6_route.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/6_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/repair.tcl,$(layout_versions))
+
+$(LAYOUT_DIR)/6_repair.odb: $(LAYOUT_DIR)/6_repair.sha256
+	$(call run_layout,repair)
+
+$(LAYOUT_DIR)/7_final.sha256: $(LAYOUT_DIR)/6_repair.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/6_repair.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/finish.tcl flow/merge_gds.py,$(layout_versions) $(shell klayout -v))
 
 $(LAYOUT_DIR)/7_final.gds: $(LAYOUT_DIR)/7_final.sha256
 	$(call run_layout,finish)
@@ -202,7 +211,7 @@ $(ECO_DRY_DIR)/kit/withdrawn.txt: $(ECO_DRY_DIR)/kit.sha256
 	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_DRY_DIR)/kit
 
 $(ECO_DRY_DIR)/eco_dry_run.sha256: $(ECO_DRY_DIR)/kit/withdrawn.txt FORCE
-	$(call stamp,$(ECO_DRY_SOURCE) $(ECO_DRY_DIR)/kit/* $(FUNC_SDC) constraints/$(TOP).shift.sdc $(ROUTE_SCRIPTS) flow/eco_dry_run.tcl,$(layout_versions))
+	$(call stamp,$(ECO_DRY_SOURCE) $(ECO_DRY_DIR)/kit/* $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/eco_dry_run.tcl,$(layout_versions))
 
 $(ECO_DRY_DIR)/eco_dry_run.rpt: LAYOUT_DIR = $(ECO_DRY_DIR)
 $(ECO_DRY_DIR)/eco_dry_run.rpt: $(ECO_DRY_DIR)/eco_dry_run.sha256
@@ -274,7 +283,7 @@ reset-sim:
 reset-sim-selftest:
 	rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)/tools $(RESET_BAD_DIR)/tb
 	cp -r rtl sim $(RESET_BAD_DIR)/
-	cp tb/gmm_slice_tb.f tb/gmm_slice_tb.sv tb/runs.txt $(RESET_BAD_DIR)/tb/
+	cp tb/gmm_slice_tb.f tb/gmm_slice_tb.sv tb/gmm_bank_read_check.sv tb/runs.txt $(RESET_BAD_DIR)/tb/
 	ln -s $(CURDIR)/tests $(RESET_BAD_DIR)/tests
 	ln -s $(CURDIR)/tools/bench_poppy.sh $(RESET_BAD_DIR)/tools/bench_poppy.sh
 	sed -i "s/^      out_count <= 2'd0;$$/      out_count <= out_count;/" $(RESET_BAD_DIR)/rtl/gmm_score_buffer.sv
@@ -292,23 +301,100 @@ reset-sim-selftest:
 .PHONY: signoff
 
 signoff: final routed-picture
-	$(MAKE) check-floorplan check-implementation scan-sim reset-sim
+	$(MAKE) check-floorplan check-implementation scan-sim reset-sim views
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
 
 # SLVT share, pass-through stages, and clock insertion and port-register spread, on the routed netlist
 .PHONY: check-implementation check-implementation-selftest
 IMPLEMENTATION_BAD_DIR = $(BUILD)/check_implementation
 
+IMPLEMENTATION_ARGS = --models $(SCAN_CELLS)/*.v --lef $(LAYOUT_LEF)
+
 check-implementation: $(LAYOUT_DIR)/7_final.gds scan-models
 	python3 scripts/check_implementation.py $(LAYOUT_DIR)/7_final.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
-	  --models $(SCAN_CELLS)/*.v
+	  --def $(LAYOUT_DIR)/7_final.def $(IMPLEMENTATION_ARGS)
 
 # each broken copy must fail
 check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
-	python3 scripts/break_implementation.py $(LAYOUT_DIR)/7_final.v $(LAYOUT_DIR)/7_final.clocks.rpt $(IMPLEMENTATION_BAD_DIR)
+	python3 scripts/break_implementation.py $(LAYOUT_DIR)/7_final.v $(LAYOUT_DIR)/7_final.clocks.rpt $(IMPLEMENTATION_BAD_DIR) \
+	  --layout $(LAYOUT_DIR)/7_final.def
 	! python3 scripts/check_implementation.py $(IMPLEMENTATION_BAD_DIR)/slvt.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
-	  --models $(SCAN_CELLS)/*.v
+	  --def $(LAYOUT_DIR)/7_final.def $(IMPLEMENTATION_ARGS)
 	! python3 scripts/check_implementation.py $(IMPLEMENTATION_BAD_DIR)/crossed.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
-	  --models $(SCAN_CELLS)/*.v
+	  --def $(LAYOUT_DIR)/7_final.def $(IMPLEMENTATION_ARGS)
 	! python3 scripts/check_implementation.py $(LAYOUT_DIR)/7_final.v --clocks $(IMPLEMENTATION_BAD_DIR)/spread.rpt \
-	  --models $(SCAN_CELLS)/*.v
+	  --def $(LAYOUT_DIR)/7_final.def $(IMPLEMENTATION_ARGS)
+	! python3 scripts/check_implementation.py $(LAYOUT_DIR)/7_final.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
+	  --def $(IMPLEMENTATION_BAD_DIR)/crowded.def $(IMPLEMENTATION_ARGS)
+
+# hand-off views
+# Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.
+# A second make builds them and reads the source folder only through content stamps, so nothing
+# upstream of the final layout is remade there.
+.PHONY: views views-frozen views-eco view-files update-views
+
+ECO_DIR ?= $(BUILD)/eco
+ECO_KIT_DIR ?= $(ECO_DIR)/kit
+VIEWS_SOURCE ?= $(BUILD)/layout
+VIEWS_DIR ?= $(BUILD)/views/frozen
+VIEWS_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+VIEW_CORNER_STAMPS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).corner.sha256)
+VIEW_SOURCE_FILES = $(VIEWS_SOURCE)/7_final.odb $(VIEWS_RULES) flow/settings.tcl flow/views_settings.tcl
+view_env = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_RULES=$(VIEWS_RULES)
+
+views: views-frozen $(if $(wildcard $(ECO_DIR)/7_final.odb),views-eco)
+
+views-frozen: $(LAYOUT_DIR)/7_final.gds
+	$(MAKE) view-files VIEWS_SOURCE=$(LAYOUT_DIR) VIEWS_DIR=$(BUILD)/views/frozen
+
+views-eco: $(ECO_DIR)/7_final.gds
+	$(MAKE) view-files VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(BUILD)/views/eco \
+	  VIEWS_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
+
+# one session at a time, since each takes four threads
+.NOTPARALLEL: view-files
+view-files: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS)
+	ls -l $(VIEWS_DIR)/$(TOP).*
+
+$(VIEWS_DIR)/%: LAYOUT_DIR = $(VIEWS_DIR)
+
+# layout, netlists and abstract
+$(VIEWS_DIR)/abstract.sha256: FORCE
+	$(call stamp,$(VIEW_SOURCE_FILES) $(VIEWS_SOURCE)/7_final.gds $(VIEWS_SOURCE)/7_final.v flow/views_abstract.tcl,$(layout_versions))
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract.sha256
+	cp $(VIEWS_SOURCE)/7_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(VIEWS_SOURCE)/7_final.v $(VIEWS_DIR)/$(TOP).v
+	$(view_env) $(call run_layout,views_abstract)
+
+# reference registers of each mode, measured at every corner at once
+$(VIEWS_DIR)/clocks.sha256: FORCE
+	$(call stamp,$(VIEW_SOURCE_FILES) $(foreach mode,$(VIEW_MODES),constraints/$(TOP).$(mode).sdc) flow/views_clocks.tcl,$(layout_versions))
+
+$(VIEWS_DIR)/reference.func.tsv $(VIEWS_DIR)/reference.shift.tsv &: $(VIEWS_DIR)/clocks.sha256
+	for mode in $(VIEW_MODES); do \
+	  VIEWS_MODE=$$mode VIEWS_SDC=constraints/$(TOP).$$mode.sdc $(view_env) $(call run_layout,views_clocks); \
+	  mv $(VIEWS_DIR)/views_clocks.log $(VIEWS_DIR)/views_clocks.$$mode.log; \
+	done
+
+$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/reference.%.tsv constraints/$(TOP).%.sdc scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py constraints/$(TOP).$*.sdc $< --layout $(VIEWS_SOURCE)/7_final.odb --out $@
+
+# timing model and parasitics, one corner a session
+$(VIEW_CORNER_STAMPS): $(VIEWS_DIR)/%.corner.sha256: $(VIEWS_DIR)/$(TOP).func.sdc FORCE
+	$(call stamp,$(VIEW_SOURCE_FILES) $(VIEWS_DIR)/$(TOP).func.sdc flow/views.tcl,$* $(layout_versions))
+
+$(VIEW_LIBS): $(VIEWS_DIR)/$(TOP).%.lib: $(VIEWS_DIR)/%.corner.sha256
+	VIEWS_CORNER=$* $(view_env) $(call run_layout,views)
+	mv $(VIEWS_DIR)/views.log $(VIEWS_DIR)/views.$*.log
+
+# committed copies of the small views, which sign-off compares with a fresh build
+update-views: views
+	for stage in frozen $(if $(wildcard $(ECO_DIR)/7_final.odb),eco); do \
+	  mkdir -p views/$$stage && cp $(addprefix $(BUILD)/views/$$stage/$(TOP).,lef $(addsuffix .lib,$(VIEW_CORNERS)) \
+	    $(addsuffix .sdc,$(VIEW_MODES))) views/$$stage/ || exit 1; \
+	done

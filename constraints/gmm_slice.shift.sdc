@@ -59,3 +59,9 @@ set_input_delay {*}$fabric_outside -max 2000 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 2000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# paths between the clocks
+# Chain 6 crosses from the core domain into the fabric domain through a lockup latch, and no chain crosses
+# the other way. While scan_en is 1 every scan flop takes SI, so the fabric-to-core paths end only on data
+# pins that capture nothing, and their hold is not checked.
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

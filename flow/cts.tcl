@@ -32,15 +32,41 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
+# lockup latches off the tree too
+# Each one joins the leaf of the flop that launches into it once the tree stands, so that it needs no
+# branch of its own.
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lockup_cell} {
+    continue
+  }
+  set launch [[[$inst findITerm D] getNet] getFirstOutput]
+  for {set depth 0} {$depth < 8 && $launch ne "NULL" && [[$launch getInst] findITerm CLK] eq "NULL"} {incr depth} {
+    set launch [[[[$launch getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$launch eq "NULL" || [[$launch getInst] findITerm CLK] eq "NULL"} {
+    error "cts: no flop launches into [inst_name $inst]"
+  }
+  lappend lockups [list [$inst findITerm CLK] [[$launch getInst] findITerm CLK]]
+  [$inst findITerm CLK] disconnect
+}
+puts "cts: [llength $lockups] lockup latches taken off the tree"
+
 # clock trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+foreach pair $lockups {
+  lassign $pair latch flop
+  $latch connect [$flop getNet]
+}
+
 # SRAM clocks on early leaves
-# Each SRAM takes the tree net of its own clock, ungated and within reach, whose arrival at SS comes nearest
-# to the registers' mean less the lead, through a buffer of its own so that the pin's load stays off the tree.
+# Each SRAM takes the tree net of its own clock, ungated and within reach, that arrives latest at SS while it
+# still leads the registers' mean by the lead (else the earliest), through a buffer of its own so that the
+# pin's load stays off the tree.
 proc ungated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -66,8 +92,7 @@ set ::clock_tree_built 1
 set candidates {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [ungated $net]
-      && [llength [[[[$driver getInst] findITerm A] getNet] getBTerms]] == 0} {
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [ungated $net]} {
     set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
     lassign [[$driver getInst] getLocation] x y
     dict lappend candidates [root_port $net] [list $net $name $x $y]
@@ -95,21 +120,25 @@ foreach entry $sram_clocks {
     -location [list [expr {double($pin_x) / $dbu + $side}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name sram_clock -net_name sram_clock]
   set input [$block findITerm [get_full_name $buffer]/A]
-  set best ""
-  set best_gap 1e9
+  set arrivals {}
   foreach net $nearby {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    set gap [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
-    if {$gap < $best_gap} {
-      set best_gap $gap
-      set best $net
+    lappend arrivals [list [get_property [get_pins $pin_name] arrival_max_rise] $net]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set best [lindex $arrivals 0]
+  foreach arrival $arrivals {
+    if {[lindex $arrival 0] <= $target} {
+      set best $arrival
     }
   }
+  lassign $best arrival net
   $input disconnect
-  $input connect $best
-  puts [format "cts: %s clocked from %s, %.1f ps from the aim" [inst_name $inst] [$best getName] $best_gap]
+  $input connect $net
+  puts [format "cts: %s clocked from %s, %.1f ps ahead of the registers' mean" [inst_name $inst] [$net getName] \
+    [expr {$target + $sram_clock_lead - $arrival}]]
 }
 estimate_parasitics -placement
 
@@ -122,7 +151,7 @@ report_slvt cts
 repair_design
 repair_timing -setup
 report_slvt "cts setup repair"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 report_slvt "cts hold repair"
 detailed_placement
 global_connect

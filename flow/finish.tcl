@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
 
-read_stage_db 6_route
+read_stage_db 6_repair
 read_modes
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]

@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 report_slvt "route setup repair"
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 report_slvt "route hold repair"
 buffer_bare_inputs
 detailed_placement

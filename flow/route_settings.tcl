@@ -103,13 +103,27 @@ proc write_summary {stage overflow drc} {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 75
-set clock_max_skew 40
+set clock_max_skew 20
 # SRAM clocks hang on tree nets this much ahead of the registers' mean arrival at SS, behind a buffer of their own
 set sram_clock_lead 60
-set sram_clock_reach 150
+set sram_clock_reach 300
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-# hold is repaired on global-route estimates, and extraction after detailed routing read up to 14 ps less
-set hold_margin 20
+# Hold is repaired without a margin on estimates, which read up to 14 ps better than extraction after
+# detailed routing, and the ends left are repaired on extracted wires with a small margin for sign-off.
+# Any margin from 0 up pads every end that meets hold narrowly, 1,301 buffers on estimates and 1,521 on
+# extracted wires in one layout, so the estimates get a margin just under 0 and the extracted wires pad
+# only the ends that miss their margin.
+set hold_margin -0.5
+set routed_hold_margin 3
+# The platform bars every xp cell, and with it the delay cells, so hold repair strung two or three BUFx2
+# where one HB4xp67 does. Hold repair alone may take them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
 
 # clock figures: per clock and corner the registers' mean, earliest and latest arrival, and how far the
 # registers on port paths lie from the mean, macros left out as in sign-off
@@ -150,9 +164,17 @@ proc report_clock_figures {file_name} {
       if {$corner ni {slow fast}} {
         continue
       }
+      set macros [dict filter $pins script {pin time} {expr {[dict exists $macro_pins [get_full_name $pin]]}}]
       set pins [dict filter $pins script {pin time} {expr {![dict exists $macro_pins [get_full_name $pin]]}}]
       set times [dict values $pins]
       set mean [::clock_arrival::mean $pins]
+      set leads [lmap time [dict values $macros] {expr {$mean - $time}}]
+      if {[llength $leads] > 0} {
+        set line [format "%s %s: %d SRAM clock pins lead the registers' mean by %.1f to %.1f ps" $clock $corner \
+          [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+        puts $line
+        puts $report $line
+      }
       set worst 0.0
       set worst_pin ""
       set count 0

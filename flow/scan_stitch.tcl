@@ -103,7 +103,7 @@ foreach inst $flops {
       error "scan stitch: synchronizer [inst_name $inst] spans $domain and $other"
     }
   }
-  dict lappend items $domain [concat [centre $inst] [list $members]]
+  dict lappend items $domain [concat [centre $inst] [list $members [[[$inst findITerm CLK] getNet] getName]]]
 }
 
 # chains per domain: the split with the least spread of lengths
@@ -170,25 +170,6 @@ proc cut {entries count} {
   return $slices
 }
 
-proc domain_entries {domain} {
-  return [lmap item [lsort -real -index 0 [dict get $::items $domain]] {list $domain $item}]
-}
-
-set slices {}
-if {$best_spread <= $scan_balance} {
-  foreach domain $domains count $best {
-    lappend slices {*}[cut [domain_entries $domain] $count]
-  }
-} else {
-  puts [format "scan stitch: chains of one domain each would differ by %.1f%%, so one chain changes domain" \
-    [expr {100 * $best_spread}]]
-  set entries {}
-  foreach domain $domains {
-    lappend entries {*}[domain_entries $domain]
-  }
-  set slices [cut $entries $scan_chains]
-}
-
 # order by place: each slice is walked north to south in rows that alternate direction
 proc snake {items} {
   set rows {}
@@ -209,6 +190,45 @@ proc snake {items} {
   return $order
 }
 
+# A domain is walked one clock-gate group at a time, groups from west to east by their centre and each
+# group as a snake, so that a chain leaves a gate's subtree seldom and only through a lockup latch.
+proc domain_entries {domain} {
+  set groups {}
+  foreach item [dict get $::items $domain] {
+    dict lappend groups [lindex $item 3] $item
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set x 0.0
+    foreach item $members {
+      set x [expr {$x + [lindex $item 0]}]
+    }
+    lappend keyed [list [expr {$x / [llength $members]}] $group]
+  }
+  set entries {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    foreach item [snake [dict get $groups [lindex $entry 1]]] {
+      lappend entries [list $domain $item]
+    }
+  }
+  return $entries
+}
+
+set slices {}
+if {$best_spread <= $scan_balance} {
+  foreach domain $domains count $best {
+    lappend slices {*}[cut [domain_entries $domain] $count]
+  }
+} else {
+  puts [format "scan stitch: chains of one domain each would differ by %.1f%%, so one chain changes domain" \
+    [expr {100 * $best_spread}]]
+  set entries {}
+  foreach domain $domains {
+    lappend entries {*}[domain_entries $domain]
+  }
+  set slices [cut $entries $scan_chains]
+}
+
 # a chain is a list of segments, one for each clock domain that it passes
 set chains {}
 foreach slice $slices {
@@ -216,7 +236,7 @@ foreach slice $slices {
   foreach domain $domains {
     set part [lmap entry $slice {expr {[lindex $entry 0] eq $domain ? [lindex $entry 1] : [continue]}}]
     if {[llength $part] > 0} {
-      lappend segments [list $domain [snake $part]]
+      lappend segments [list $domain $part]
     }
   }
   lappend chains $segments
@@ -243,29 +263,35 @@ proc output_net {inst} {
 }
 
 # stitch
-# Where a chain changes domain, a lockup latch on the launching flop's clock holds the
-# shifted bit through that clock's high phase.
+# Where the clock net changes along a chain (another gate's subtree or another domain), a lockup latch on
+# the launching flop's clock holds the shifted bit through that clock's high phase, so the link's hold
+# does not rest on the skew between the two subtrees.
 set lockup_master [$db findMaster $lockup_cell]
 set index 0
+set lockups 0
 foreach segments $chains {
   set net [port_net "scan_in\[$index\]"]
   set length 0
+  set latches 0
   set last {}
   set names {}
   foreach segment $segments {
     lassign $segment domain order
-    if {$last ne ""} {
-      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$index]
-      [$latch findITerm D] connect $net
-      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-      set net [odb::dbNet_create $block scan_lockup_net_$index]
-      [$latch findITerm Q] connect $net
-      lassign [centre $last] x y
-      $latch setLocation $x $y
-      $latch setPlacementStatus PLACED
-    }
     foreach item $order {
       foreach inst [lindex $item 2] {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$last ne "" && $clock ne [[$last findITerm CLK] getNet]} {
+          set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+          [$latch findITerm D] connect $net
+          [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+          set net [odb::dbNet_create $block scan_lockup_net_$lockups]
+          [$latch findITerm Q] connect $net
+          lassign [centre $last] x y
+          $latch setLocation $x $y
+          $latch setPlacementStatus PLACED
+          incr lockups
+          incr latches
+        }
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $net
@@ -293,7 +319,7 @@ foreach segments $chains {
     }
   }
   $out connect $net
-  puts "scan stitch: chain $index, [join $names { then }], $length flops"
+  puts "scan stitch: chain $index, [join $names { then }], $length flops, $latches lockup latches"
   incr index
 }
 
