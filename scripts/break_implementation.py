@@ -20,11 +20,33 @@ def swap_data_pins(text, first, second):
     return text
 
 
+def crowd_loader_gap(layout):
+    """Move the lane array's first 4,000 cells onto the loader gap's middle row."""
+    scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", layout, re.M).group(1))
+    banks = sorted((int(x), int(y)) for x, y in re.findall(
+        r"fakeram_256x64 \+ (?:FIXED|FIRM|PLACED) \( (\d+) (\d+) \)", layout))
+    banks = sorted(banks, key=lambda bank: bank[1])[:8]
+    banks.sort()
+    x = (banks[3][0] + banks[4][0]) // 2
+    y = banks[0][1] + 10 * scale
+    moved = 0
+
+    def move(match):
+        nonlocal moved
+        if moved >= 4000:
+            return match.group(0)
+        moved += 1
+        return f"{match.group(1)}( {x} {y} )"
+
+    return re.sub(r"(- \\?u_lane_array\S* \S+ \+ PLACED )\( \d+ \d+ \)", move, layout)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("clocks")
     parser.add_argument("out")
+    parser.add_argument("--layout", help="the routed layout (DEF), for a crowded loader gap")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     with open(arguments.netlist) as handle:
@@ -36,6 +58,12 @@ def main():
         handle.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", netlist))
     with open(os.path.join(arguments.out, "crossed.v"), "w") as handle:
         handle.write(swap_data_pins(netlist, "u_passthrough.out_data[5]", "u_passthrough.out_data[6]"))
+    # cells moved into the loader gap, between the two inner bank-pair units
+    if arguments.layout:
+        with open(arguments.layout) as handle:
+            layout = handle.read()
+        with open(os.path.join(arguments.out, "crowded.def"), "w") as handle:
+            handle.write(crowd_loader_gap(layout))
     with open(os.path.join(arguments.out, "spread.rpt"), "w") as handle:
         handle.write(re.sub(r"farthest [\d.]+ ps", "farthest 41.0 ps", clocks, count=1))
 

@@ -8,13 +8,17 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import Netlist  # noqa: E402
+from check_floorplan import read_def, read_lefs  # noqa: E402
 
 SLVT_LIMIT_PCT = 25.0
 PORT_SPREAD_LIMIT_PS = 30.0
+# the floorplan sizes the loader gap for this density
+LOADER_DENSITY_LIMIT = 0.65
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram)")
 CLOCK_LINE = re.compile(
     r"^(\S+) (\S+): (\d+) registers, mean ([\d.]+) ps, ([\d.]+) to ([\d.]+) ps, skew ([\d.]+) ps; "
     r"(\d+) port registers, farthest ([\d.]+) ps from the mean")
+SRAM_LINE = re.compile(r"^(\S+) (\S+): (\d+) SRAM clock pins lead the registers' mean by (-?[\d.]+) to (-?[\d.]+) ps$")
 
 failures = []
 
@@ -89,6 +93,11 @@ def check_clocks(path):
     found = 0
     with open(path) as handle:
         for line in handle:
+            sram = SRAM_LINE.match(line.strip())
+            if sram:
+                print(f"INFO sram_clocks.{sram.group(1)}.{sram.group(2)}: {sram.group(3)} SRAM clock pins lead "
+                      f"by {sram.group(4)} to {sram.group(5)} ps")
+                continue
             match = CLOCK_LINE.match(line.strip())
             if not match:
                 report("clocks.report", False, f"line not understood: {line.strip()}")
@@ -102,16 +111,58 @@ def check_clocks(path):
     report("clocks.count", found == 4, f"{found} clock and corner lines (4 expected)")
 
 
+def check_loader_gap(def_path, lef_paths):
+    """Cell density in the gap between the two inner bank-pair units, where the loader sits."""
+    masters = read_lefs(lef_paths)
+    design = read_def(def_path, ("COMPONENTS",))
+    unknown = {component["master"] for component in design["components"].values()} - set(masters)
+    if unknown:
+        report("loader_gap", False, f"no LEF for {', '.join(sorted(unknown))}")
+        return
+
+    def box(component):
+        width, height = masters[component["master"]]["size"]
+        return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+    banks = sorted((box(component) for component in design["components"].values()
+                    if component["master"] == "fakeram_256x64" and component["y"] is not None),
+                   key=lambda bank: bank[1])[:8]
+    banks.sort()
+    if len(banks) != 8:
+        report("loader_gap", False, f"{len(banks)} banks found, 8 expected")
+        return
+    gap = (banks[3][2], min(bank[1] for bank in banks), banks[4][0], max(bank[3] for bank in banks))
+    gap_area = (gap[2] - gap[0]) * (gap[3] - gap[1])
+    loader = 0.0
+    cells = 0.0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] != "CORE" or component["x"] is None or component["master"].startswith("FILLER"):
+            continue
+        x0, y0, x1, y1 = box(component)
+        overlap = max(0.0, min(x1, gap[2]) - max(x0, gap[0])) * max(0.0, min(y1, gap[3]) - max(y0, gap[1]))
+        cells += overlap
+        if name.replace("\\", "").startswith("u_loader."):
+            loader += overlap
+    density = cells / gap_area
+    report("loader_gap", density <= LOADER_DENSITY_LIMIT,
+           f"gap {gap[2] - gap[0]:.1f} x {gap[3] - gap[1]:.1f} um, cells fill {100 * density:.1f}% "
+           f"(at most {100 * LOADER_DENSITY_LIMIT:.0f}%), the loader's own {100 * loader / gap_area:.1f}%")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--clocks", required=True, help="the flow's clock report")
     parser.add_argument("--models", nargs="+", required=True, help="cell models, for pin directions")
+    parser.add_argument("--def", dest="layout", required=True, help="the routed layout, for the loader gap")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     arguments = parser.parse_args()
     netlist = Netlist(arguments.netlist, arguments.models)
     check_slvt(netlist)
     check_passthrough(netlist)
     check_clocks(arguments.clocks)
+    check_loader_gap(arguments.layout, arguments.lef)
     if failures:
         print(f"check_implementation: {len(failures)} failures")
         sys.exit(1)
