@@ -3,17 +3,96 @@ Integration notes
 
 ``gmm_slice`` is a hard block with one supply pair, two asynchronous clocks
 and registered data ports on all four edges. The chip places eight copies.
-This document gives what the chip level needs to connect and time one copy.
+The parameter stream enters from the south, the decoder links and scan ports
+leave to the north, and the fabric's 256-bit pass-through bus crosses the
+block from west to east through two of its owner's register stages.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the frozen design into
+``build/views/frozen`` from its final layout, and those of the kit-update ECO
+into ``build/views/eco`` once the ECO's final layout exists. The small views
+are also kept in ``views/frozen``, and in ``views/eco`` once the ECO is
+built (``make update-views``). A change then shows up in review, and sign-off
+compares them with a fresh build. Each committed view says in its first
+line that it is generated, and by what.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - file
+     - committed
+     - use
+   * - ``gmm_slice.gds``
+     - no
+     - the layout for the chip's merge, DRC and LVS. The SRAM macros are
+       empty cells, because the kit has no layout for them.
+   * - ``gmm_slice.lef``
+     - yes
+     - the abstract for floorplanning and routing: size, pins and supply
+       straps. Every layer from M1 to M9 is blocked over the whole die, so
+       the chip routes nothing across the block.
+   * - ``gmm_slice.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - yes
+     - the timing model of one corner each, in functional mode, for the
+       chip's timing with the block as one cell
+   * - ``gmm_slice.v``
+     - no
+     - the netlist without supply connections and without taps and
+       fillers, for gate-level simulation and flat timing with the SPEF
+   * - ``gmm_slice.pg.v``
+     - no
+     - the same netlist with ``VDD`` and ``VSS`` on every cell, for power
+       analysis and LVS against the GDS
+   * - ``gmm_slice.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - no
+     - the parasitics of every net at one corner, for flat timing (read with
+       ``read_spef -path`` for each instance of the block)
+   * - ``gmm_slice.func.sdc``, ``.shift.sdc``
+     - yes
+     - the block's constraints of each mode, stand-alone, for timing the
+       netlist with the SPEF and as the record of the port budgets
+
+The Liberty models are written in one session per corner, with that corner's
+libraries alone loaded, from the functional SDC without its input drivers. A
+driving cell on the clock ports would otherwise be counted into every arc.
+Each model carries setup and hold at the inputs and clock-to-output at the
+outputs, all relative to the block's clock pins, and the minimum and maximum
+insertion delay of each clock, so the chip's timing sees the block's tree
+without a separate latency figure. The derates of the block's constraints are
+included. The macros have only a typical view, derated by 10%, so every
+figure that passes through an SRAM is an estimate. No model is written for
+shift mode, whose 10 ns period leaves wide margins. Where the chip times
+shift, it uses the netlist, the SPEF and the shift SDC.
+
+The model leaves out the exceptions between the two clocks. ``core_rst_n``
+therefore carries setup arcs to both clocks, because the fabric side takes a
+synchronized copy of it. The chip should time both resets as asynchronous
+inputs bounded to 943 ps, as the block's SDC does. Bits 60 to 16
+of ``req_data`` are ignored by the block and have no arcs, and ``scan_en``
+has none because functional mode holds it at 0. The area in the model counts
+the block's instances. The footprint is the LEF's size, 248.4 by 125.28 um
+on the three-frame layout.
+
+The kit has one set of extraction rules, so the three SPEF files carry the
+same wires and differ only in the last digits of a few coupling capacitances.
+The SDC files come from the project's constraints with every value written
+out. Their port delays count from the clock pin of one register, the one
+nearest each clock's mean arrival at SS, TT and FF on the final layout, which
+a comment in each file names with those means.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 20 10 56
 
    * - clock
      - period
-     - pin edge
+     - edge
      - registers
    * - ``core_clk``
      - 943 ps (1.06 GHz)
@@ -25,94 +104,288 @@ Clocks
      - south
      - loader fabric side, FIFO write side, pass-through stages
 
-The clocks are asynchronous. Each has its own tree inside the block, which
-starts at its pin. Port budgets count from the mean clock arrival at the
-block's registers, so the chip level balances its tree to that arrival and
-does not need the block's insertion delay to meet the budgets below.
+The clocks are asynchronous and the chip needs no phase relation between
+them. Data crosses between the domains only through the parameter FIFO, whose
+Gray pointers are synchronized, and through the reset synchronizers. Each
+crossing path is bounded to 943 ps inside the block, so the chip's
+constraints should declare the two clocks asynchronous.
 
-In scan shift both clocks run at 100 MHz with ``scan_en`` at 1.
+Each clock has its own tree, which starts at its pin. The mean arrival at the
+registers, measured by sign-off on the three-frame layout (run
+``signoff-full4``), is given below. The port registers of each clock lie
+within 15.2 ps of that clock's mean, and the skew over all registers is
+34.6 ps.
+
+.. list-table:: Mean clock arrival at the registers, ps
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 218.8
+     - 161.1
+     - 129.0
+   * - ``fab_clk``
+     - 184.3
+     - 134.8
+     - 107.2
 
 Port budgets
 ------------
 
-Each budget is the part of the period that lies outside the block. The block
-registers every data port at the boundary, so the inside share covers one
-flop's setup or clock-to-output and the wire to the pin.
+Each budget is the part of the period that lies outside the block, counted
+from the mean clock arrival at the block's registers. The block registers
+every data port at the boundary, so the share inside covers one flop's setup
+or clock-to-output and the wire to the pin. That leaves 535 ps inside for the
+decoder ports, 662 ps for the stream and 587 ps for each pass-through leg, as
+the *Design plan* derives them (section Timing budget). Pins are on M5 on
+the north and south edges and on M6 on the west and east edges. Positions
+are in um from the block's south-west corner, on the three-frame layout of
+run ``signoff-full4``, and the LEF gives them exactly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 12 12 36
+   :widths: 8 30 10 16 10 10 16
 
-   * - ports
+   * - edge
+     - ports
      - clock
-     - input delay
-     - output delay
-     - reason
-   * - ``frm_*``, ``req_*``, ``scr_*``
+     - position
+     - input
+     - output
+     - shift mode
+   * - north
+     - ``frm_valid``, ``frm_ready``, ``frm_data``, ``frm_last``
      - core
+     - x 55.3 to 99.6
      - 380 ps
      - 380 ps
-     - the specification's decoder budget
-   * - ``prm_valid``, ``prm_data``
+     - 2.0 ns
+   * - north
+     - ``core_clk``
+     - core
+     - x 102.1
+     - clock
+     -
+     - clock
+   * - north
+     - ``core_rst_n``
+     - core
+     - x 107.0
+     - 943 ps at most
+     -
+     - held at 1
+   * - north
+     - ``req_valid``, ``req_ready``, ``req_data``
+     - core
+     - x 109.4 to 153.8
+     - 380 ps
+     - 380 ps
+     - 2.0 ns
+   * - north
+     - ``scan_en``
+     - both
+     - x 158.7
+     - static
+     -
+     - static
+   * - north
+     - ``scan_in``, ``scan_out``
+     - both
+     - x 159.9 to 178.4
+     - 380 ps
+     - 380 ps
+     - 2.0 ns
+   * - north
+     - ``scr_valid``, ``scr_ready``, ``scr_data``
+     - core
+     - x 198.1 to 237.5
+     - 380 ps
+     - 380 ps
+     - 2.0 ns
+   * - south
+     - ``prm_valid``, ``prm_ready``, ``prm_data``
      - fabric
+     - x 105.6 to 142.9
      - 550 ps
-     -
-     - the specification's stream budget
-   * - ``prm_ready``
-     - fabric
-     -
      - 550 ps
-     - the sender registers ready beside its stream flops, so its wire is as
-       long as the stream's and it gets the same share
-   * - ``pt_in_*``, ``pt_out_*``
+     - 2.0 ns
+   * - south
+     - ``fab_clk``
      - fabric
-     - 625 ps
-     - 625 ps
-     - the specification's pass-through budget (far neighbours)
-   * - ``scan_in``, ``scan_out``
-     - either
-     - 2.0 ns
-     - 2.0 ns
-     - a fifth of the 10 ns shift period each way, which any tester or chip
-       scan router meets
-   * - ``scan_en``
-     - either
-     - 2.0 ns
+     - x 124.1
+     - clock
      -
-     - held at 0 in functional operation and settled before shift starts
+     - clock
+   * - south
+     - ``fab_rst_n``
+     - fabric
+     - x 124.3
+     - 943 ps at most
+     -
+     - held at 1
+   * - west
+     - ``pt_in_valid``, ``pt_in_data``
+     - fabric
+     - y 2.1 to 42.1
+     - 625 ps
+     -
+     - 2.0 ns
+   * - east
+     - ``pt_out_valid``, ``pt_out_data``
+     - fabric
+     - y 2.1 to 42.1
+     -
+     - 625 ps
+     - 2.0 ns
 
-Inside the block, the decoder ports have 535 ps (943 less 380 and the 28 ps of
-setup uncertainty), the stream 662 ps, and the pass-through legs 587 ps in,
-1212 ps between the two stages and 587 ps out.
-
-Drivers and loads
------------------
+``prm_ready`` takes the stream's 550 ps because its sender registers it beside
+the stream flops, so its wire is as long as the stream's. ``scan_en`` is
+held at 0 in functional mode and at 1 in shift mode, and has no budget in
+either, so the chip must settle it before the mode starts. The scan ports
+carry nothing in functional mode and are held to the budget of the decoder
+links beside them. The resets are asynchronous inputs, and their paths into
+the block are bounded to one core period. In shift mode every data and scan
+port has a fifth of the 10 ns period on each side.
 
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and every output
-drives 5 fF. That is the load of a few register inputs and a short wire in a
-neighbouring block. The chip level buffers longer routes in its own budget.
+drives 5 fF, the load of a few register inputs and a short wire in a
+neighbouring block. The chip buffers longer routes within its own share.
+
+Pass-through
+------------
+
+The pass-through bus (``pt_in_valid`` and ``pt_in_data`` in, ``pt_out_valid``
+and ``pt_out_data`` out) belongs to the owner of the memory fabric. It runs on
+M6 over the bank row, within the lower 42 um of the block, through exactly
+two ``fab_clk`` register stages. Stage 1 sits in a region a quarter of the
+width from the west edge and stage 2 a quarter from the east edge. The bus
+owner counts them as two of its pipeline stages. What is seen at the ports,
+including the behaviour through resets, is given in the *Interface
+specification* (section Pass-through).
+
+.. list-table::
+   :header-rows: 1
+
+   * - leg
+     - outside the block
+     - inside the block
+   * - west neighbour to stage 1
+     - 625 ps
+     - 587 ps
+   * - stage 1 to stage 2
+     -
+     - 1212 ps
+   * - stage 2 to east neighbour
+     - 625 ps
+     - 587 ps
+
+The stages take no reset and their data registers load only on a valid beat,
+so the bus keeps running while either reset of the block is asserted.
 
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and must be held
-low for at least 40 ns with both clocks running, and both are asserted
-together at power-up. Each domain synchronizes its own reset, and the fabric
-side takes a synchronized copy of the core reset. The pass-through stages
-take no reset, so the bus owner's traffic passes through either reset.
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. The
+*Interface specification* (section Resets) gives the minimum length of each,
+what a reset of one domain alone clears, and the first edge at which each
+port can transfer again. The chip's reset controller follows these
+sequences:
 
-The parameter sender must follow two rules around resets:
+- At power-up, both resets are asserted together, with both clocks running,
+  for at least the minimum length.
+- A fabric reset alone can come at any time. The parameter sender then starts
+  again at the header of the packet that the reset cut (*Interface
+  specification*, section Set numbers).
+- A core reset alone can come at any time. The parameter sender then sends
+  the three configuration packets before further parameter sets, which are
+  skipped until then (*Interface specification*, section Resets).
+- Both clocks keep running while either reset is asserted.
 
-- After a fabric reset it starts again at the header of the packet that the
-  reset cut. Every beat transferred before the reset is delivered.
-- After a core reset it finishes the packet in progress, which is dropped,
-  and sends the three configuration packets and the parameter sets again. A
-  packet whose header was transferred within three fabric cycles after the
-  fall of ``core_rst_n`` is dropped whole, so the sender resends it too.
+Each reset port drives a synchronizer of two flops with an asynchronous
+clear. These four flops are the only ones that are not scanned.
 
 Power
 -----
 
-The supply pins are on M9 (``VDD``) and M8/M9 (``VSS``) straps across the
-block. Signals use M1 to M7 only. The static drop limit of 3% of 0.63 V is
-the block's share; the chip's own grid adds its drop on top.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh,
+1.6 um wide at a pitch of 21.6 um for each net, with further pin shapes on
+M8. Signals use M1 to M7 only. The static drop limit of 3% of 0.63 V at SS is
+the block's share, and the chip's own grid adds its drop on top.
+
+The figures below are those of sign-off run ``signoff-full4`` on the
+three-frame layout, named as in that run's report. They will be renewed from
+the sign-off of the four-frame layout. Power is that of the testbench's
+workload run in functional mode at SS, the sign-off power corner, with
+activity from a simulation without cell delays, so glitch power is left out.
+The macros' power rests only on their Liberty and on the macro power set in
+the sign-off limits, so every figure that includes it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - meaning
+   * - ``power_mw``
+     - 75.0 mW
+     - total over the workload of 17.8 us
+   * - ``macro_power_mw``
+     - 56.1 mW
+     - the eleven SRAM macros (estimate)
+   * - ``sequential_power_mw``
+     - 10.0 mW
+     - flops, latches and clock gates
+   * - ``combinational_power_mw``
+     - 5.8 mW
+     - logic
+   * - ``clock_power_mw``
+     - 3.1 mW
+     - clock trees
+   * - ``leakage_power_mw``
+     - 1.8 mW
+     - leakage at SS, part of the four figures above
+   * - ``ir_drop_pct``
+     - 1.58%
+     - worst static drop (9.96 mV on ``VSS``, 9.67 mV on ``VDD``), with each
+       net fed at its M9 pin shapes (estimate)
+
+Scan
+----
+
+The block has eight scan chains, each in one clock domain, with no lockup
+latch. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, so the ports
+of chains 6 and 7 connect to fabric flops and the others to core flops. The
+scan flops have an inverting output, and a chain of parity 1 delivers the
+complement of the bit that was shifted in. The lengths below come from the
+chain trace (``scripts/scan_chains.py``) of the routed netlist that run
+``signoff-full4`` signed off, which holds 11,643 scan flops, all of them on a
+chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - length
+     - parity
+   * - 0, 2, 4
+     - ``core_clk``
+     - 1463
+     - 1
+   * - 1, 3, 5
+     - ``core_clk``
+     - 1464
+     - 0
+   * - 6, 7
+     - ``fab_clk``
+     - 1431
+     - 1
+
+In shift mode ``scan_en`` is 1 and both clocks run in phase at 100 MHz. The
+shift constraints hold both resets inactive. The scan-shift simulation
+(``make scan-sim``) shifts every chain with both resets asserted and with the
+fabric clock in phase or 3 ns behind, and passes in each case. In functional
+mode ``scan_en`` must be held at 0.

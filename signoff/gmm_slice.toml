@@ -37,6 +37,11 @@ registers = ["u_lane_array.g_column[*].u_column.quad_carry"]
 reason = "bits 25:24 of the stored carries cancel in every sum the column can reach, so the RTL reader folds them away while synthesis keeps their registers"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clock-gate groups and domains of the scan chains, added at stitching"
+
+[[allow]]
 what = "unread_input"
 names = [
   "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]", "req_data[24]",
@@ -92,3 +97,16 @@ reason = "Gray-coded pointers of the parameter FIFO, one bit changing per move"
 scheme = "qualified"
 from = ["u_loader.u_fifo.g_entry[*].entry"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+# hand-off views, committed for the chip team
+[[rebuilt]]
+committed = "views/frozen/gmm_slice.lef"
+built = "build/views/frozen/gmm_slice.lef"
+
+[[rebuilt]]
+committed = "views/frozen/gmm_slice.*.lib"
+built = "build/views/frozen/gmm_slice.*.lib"
+
+[[rebuilt]]
+committed = "views/frozen/gmm_slice.*.sdc"
+built = "build/views/frozen/gmm_slice.*.sdc"
