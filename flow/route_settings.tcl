@@ -326,7 +326,8 @@ proc buffer_bare_inputs {} {
     }
     set master [[[lindex $iterms 0] getInst] getMaster]
     if {[llength $iterms] > 1 || ![string match BUF* [$master getName]]} {
-      insert_buffer -net $name -buffer_cell BUFx3_ASAP7_75t_L -buffer_name ${name}_port -net_name ${name}_port
+      set base [string map {[ _ ] _} $name]
+      insert_buffer -net $name -buffer_cell BUFx3_ASAP7_75t_L -buffer_name ${base}_port -net_name ${base}_port
       puts "input $name buffered"
     }
   }
