@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
-S1 to S5. Every case below failed on the plan as first written. The table
+S1 to S5, and a review of the first signed-off layout added L1 to L7. Every
+case below failed on the plan or the layout as first written. The table
 gives the fix that the design carries and the test or run that covers it.
 Runs named in the last column are runs of the top-level testbench
 (``tb/runs.txt``) unless another check is named.
@@ -164,3 +165,55 @@ Runs named in the last column are runs of the top-level testbench
      - The core domain takes no copy of the fabric reset. A fabric reset
        reaches the core side only as stream data.
      - ``reset_fabric``, ``reset_edges``
+   * - L1
+     - high
+     - Three frames per fetch were chosen by the routed cell count, which
+       carried about 10,000 clock-tree and hold cells at either size, and
+       cut the throughput to 0.6 frame-scores per cycle.
+     - Four frames per fetch, the planned size by synthesized cells
+       (47,602); the flow's overhead is reduced at its causes (L2).
+     - ``workload`` (0.797 frame-scores per cycle), sign-off of the frozen
+       layout
+   * - L2
+     - high
+     - A 20 ps hold margin on estimates, raised for one 3.9 ps miss at
+       ``scan_in[0]``, and chains that hopped between clock-gate subtrees gave
+       15,355 hold buffers at four frames.
+     - Chains walk one gate group at a time with a lockup latch at each
+       change of clock net. Hold is repaired just under 0 on estimates and
+       to 3 ps on extracted wires, the ends under it only, with the HB delay
+       cells.
+     - hold-repair run record (1,795 clock-tree and hold cells),
+       ``make scan-sim``, sign-off slack
+   * - L3
+     - medium
+     - SRAM clock pins led their registers by 22 to 50 ps at SS, so about
+       210 SRAM inputs carried hold buffers.
+     - SRAM clocks hang on the latest ungated tree net, the root included,
+       that still leads the registers' mean by 60 ps.
+     - flow clock report (51.8 to 101.9 ps at SS), no SRAM input with a
+       hold buffer
+   * - L4
+     - medium
+     - The outline was not held to the lock's window and aspect.
+     - The floorplan derives the outline from the scan netlist at 52%, and
+       sign-off holds the die area and aspect as goals.
+     - ``make check-floorplan``, sign-off goals
+   * - L5
+     - medium
+     - The loader gap's density after placement was not measured (R12).
+     - The implementation check measures the cells in the gap against 65%.
+     - ``make check-implementation`` and its self-test
+   * - L6
+     - low
+     - Extra reads of the east bank pair cost SRAM power and no port-level
+       test sees them.
+     - The plan states when a bank may be read, and a check bound into the
+       bench holds every bank read to it.
+     - the bank-read check in every bench run
+   * - L7
+     - low
+     - The README's targets table gave no figure for the fabric clock.
+     - Every target is given with its figure and the run that made it.
+     - README
+

@@ -120,7 +120,6 @@ changes that its record gives.
      - 0
      - 56,526
      - 8,669.8
-
    * - make-signoff-1
      - 4cd6d24
      - 3
@@ -132,9 +131,133 @@ changes that its record gives.
      - 0
      - 56,526
      - 8,669.8
+   * - route-f4-1
+     - 48fb1b6
+     - 4
+     - GDS, flow of 3e5d5a3
+     - +81.9
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 66,925
+     - 10,234.5
+   * - route-f4-2
+     - 48fb1b6, chains by gate group, hold margin 0, repair stage
+     - 4
+     - GDS
+     - +49.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 55,320
+     - 9,285.2
+   * - route-f4-3
+     - 48fb1b6, as route-f4-2 with HB cells, skew 20 ps, shift exception
+     - 4
+     - GDS
+     - +90.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 54,322
+     - 9,230.5
+   * - route-f4-4a
+     - 48fb1b6, as route-f4-3 with latches on leaves, skew 40 ps
+     - 4
+     - GDS (trial on the placement of route-f4-3)
+     - +90.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 55,188
+     - 9,230.2
+   * - route-f4-4b
+     - 48fb1b6, as route-f4-4a with skew 20 ps
+     - 4
+     - GDS (trial)
+     - +92.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 54,690
+     - 9,232.7
+   * - route-f4-4d
+     - 48fb1b6, as route-f4-4b with a tree built without timing
+     - 4
+     - GDS (trial)
+     - +90.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 54,916
+     - 9,227.4
+   * - route-f4-4f
+     - 48fb1b6, as route-f4-4b with hold margins -0.5 and 3 ps (missed ends only)
+     - 4
+     - GDS (trial)
+     - +54.3
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 53,312
+     - 9,148.1
+   * - route-f4-5
+     - 83b8578
+     - 4
+     - GDS
+     - +93.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 52,847
+     - 9,125.2
+   * - signoff-f4-1
+     - 83b8578
+     - 4
+     - sign-off: FAIL (parasitics, power, ir)
+     - +98.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 52,852
+     - 9,125.4
+   * - route-f4-6
+     - afdcb60
+     - 4
+     - GDS
+     - +93.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 52,847
+     - 9,125.2
+   * - signoff-f4-2
+     - afdcb60
+     - 4
+     - sign-off: PASS
+     - +98.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 52,852
+     - 9,125.4
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
-``three_frame_signoff.rst``, ``rtl_freeze.rst``. ``signoff.csv`` holds the
-figures of ``signoff-full4``, which the record check compares later runs
-with.
+``three_frame_signoff.rst``, ``rtl_freeze.rst``, ``hold_repair.rst``
+(``route-f4-1`` to ``route-f4-5``), ``four_frame_signoff.rst``
+(``signoff-f4-1`` and ``signoff-f4-2``). ``signoff.csv`` holds the figures of
+``signoff-f4-2``, which the record check compares later runs with. Trials
+``route-f4-4c`` and ``route-f4-4e`` changed only the SRAM clock choice and
+reach, and gave the layout of ``route-f4-4b`` again.

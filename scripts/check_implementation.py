@@ -61,6 +61,27 @@ def follow(netlist, net, inverted):
     return flops, nets
 
 
+def report_gating(netlist):
+    """Share of the scan flops whose clock passes a clock gate."""
+    flops = [name for name in netlist.cells if netlist.kind(name) == "scan flop"]
+    gated = 0
+    for name in flops:
+        net = netlist.pins[name].get("CLK")
+        for _ in range(64):
+            if net not in netlist.driver:
+                break
+            driver, _pin = netlist.driver[net]
+            if netlist.cells[driver].startswith("ICG"):
+                gated += 1
+                break
+            if netlist.kind(driver) not in ("buffer", "inverter"):
+                break
+            net = netlist.pins[driver].get("A")
+    gates = sum(1 for cell in netlist.cells.values() if cell.startswith("ICG"))
+    print(f"INFO gating: {gated} of {len(flops)} scan flops ({100.0 * gated / max(len(flops), 1):.1f}%) "
+          f"are clocked through one of {gates} clock gates")
+
+
 def check_passthrough(netlist):
     bits = [f"data[{bit}]" for bit in range(256)] + ["valid"]
     problems = []
@@ -160,6 +181,7 @@ def main():
     arguments = parser.parse_args()
     netlist = Netlist(arguments.netlist, arguments.models)
     check_slvt(netlist)
+    report_gating(netlist)
     check_passthrough(netlist)
     check_clocks(arguments.clocks)
     check_loader_gap(arguments.layout, arguments.lef)
