@@ -218,6 +218,72 @@ $(ECO_DRY_DIR)/eco_dry_run.rpt: $(ECO_DRY_DIR)/eco_dry_run.sha256
 	cmp -s $(ECO_DRY_SOURCE) $(LAYOUT_DIR)/7_final.odb || cp $(ECO_DRY_SOURCE) $(LAYOUT_DIR)/7_final.odb
 	$(call run_layout,eco_dry_run)
 
+# kit-update ECO on the frozen routed database
+# The frozen layout is copied into the ECO's folder first and stays as it is. It is not remade here when
+# make is given -o $(BUILD)/layout/7_final.gds.
+.PHONY: eco eco-picture eco-check eco-check-selftest eco-signoff
+
+ECO_DIR = $(BUILD)/eco
+ECO_START ?= $(BUILD)/layout/7_final
+ECO_BAD_DIR = $(ECO_DIR)/selftest
+
+eco: $(ECO_DIR)/8_eco.gds
+eco-picture: $(ECO_DIR)/8_eco.png
+
+$(ECO_DIR)/kit.sha256: FORCE
+	$(call stamp,scripts/kit_update.py $(KIT_FILES),$(PLATFORM_DIR))
+
+$(ECO_DIR)/kit/withdrawn.txt: $(ECO_DIR)/kit.sha256
+	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_DIR)/kit
+
+$(ECO_DIR)/8_eco.sha256: $(ECO_DIR)/kit/withdrawn.txt $(ECO_START).gds FORCE
+	$(call stamp,$(ECO_START).odb $(ECO_START).def $(ECO_START).v $(ECO_DIR)/kit/* $(FUNC_SDC) \
+	  $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/eco.tcl flow/merge_gds.py,$(layout_versions) $(shell klayout -v))
+
+$(ECO_DIR)/8_eco.gds: LAYOUT_DIR = $(ECO_DIR)
+$(ECO_DIR)/8_eco.gds: $(ECO_DIR)/8_eco.sha256
+	for kind in odb def v; do \
+	  cmp -s $(ECO_START).$$kind $(ECO_DIR)/start.$$kind || cp $(ECO_START).$$kind $(ECO_DIR)/start.$$kind || exit 1; \
+	done
+	$(call run_layout,eco)
+	cat $(ECO_DIR)/8_eco.rpt
+
+$(ECO_DIR)/8_eco.png: $(ECO_DIR)/8_eco.gds
+	STAGE=8_eco ROUTED=1 BUILD_DIR=$(ECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(ECO_DIR)/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	convert $@ -resize 800x -colors 32 $@
+
+# no withdrawn cell left, and macros, pins, pass-through stages and outline where they started
+eco-check: $(ECO_DIR)/8_eco.gds
+	python3 scripts/kit_update.py --check $(ECO_DIR)/8_eco.v
+	python3 scripts/compare_placement.py $(ECO_DIR)/start.def $(ECO_DIR)/8_eco.def --lef $(LAYOUT_LEF)
+
+# Each broken copy must fail by the check's verdict: one moved macro, pin, pass-through flop, die and core,
+# and one withdrawn cell put back into the netlist.
+eco-check-selftest: $(ECO_DIR)/8_eco.gds
+	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	python3 scripts/break_placement.py $(ECO_DIR)/8_eco.def $(ECO_BAD_DIR) --lef $(LAYOUT_LEF)
+	for case in macro pin passthrough die core; do \
+	  if python3 scripts/compare_placement.py $(ECO_DIR)/start.def $(ECO_BAD_DIR)/$$case.def --lef $(LAYOUT_LEF) \
+	    > $(ECO_BAD_DIR)/$$case.txt; then \
+	    cat $(ECO_BAD_DIR)/$$case.txt; echo "$$case: the comparison passed a moved $$case"; exit 1; \
+	  fi; \
+	  sed "s/^/$$case: /" $(ECO_BAD_DIR)/$$case.txt; \
+	  grep -qx 'PLACEMENT FAIL' $(ECO_BAD_DIR)/$$case.txt || exit 1; \
+	  grep -q "^moved $$(echo $$case | sed 's/passthrough/pass-through/')" $(ECO_BAD_DIR)/$$case.txt || exit 1; \
+	done
+	sed -E '0,/ XOR2x2_ASAP7_75t_(L|R|SL) /s// XOR2x1_ASAP7_75t_\1 /' $(ECO_DIR)/8_eco.v > $(ECO_BAD_DIR)/withdrawn.v
+	test "$$(diff $(ECO_DIR)/8_eco.v $(ECO_BAD_DIR)/withdrawn.v | grep -c '^>')" = 1
+	if python3 scripts/kit_update.py --check $(ECO_BAD_DIR)/withdrawn.v > $(ECO_BAD_DIR)/withdrawn.txt; then \
+	  cat $(ECO_BAD_DIR)/withdrawn.txt; echo "withdrawn: the check passed a withdrawn cell"; exit 1; \
+	fi
+	sed "s/^/withdrawn: /" $(ECO_BAD_DIR)/withdrawn.txt
+	grep -qx 'WITHDRAWN FAIL' $(ECO_BAD_DIR)/withdrawn.txt
+	@echo "eco selftest: every broken copy failed"
+
+eco-signoff: eco-check
+	signoff run signoff/$(TOP)_eco.toml -j 8 --out $(BUILD)/signoff/$(TOP)_eco
+
 # scan shift and four-state reset simulation
 # The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
 SCAN_DIR = $(BUILD)/scan_sim
@@ -300,9 +366,18 @@ reset-sim-selftest:
 # sign-off: the layout from the sources to GDS, the project's own checks, then the sign-off command
 .PHONY: signoff
 
+# Both levels are built to GDS first, the kit-update ECO on the frozen one, so that the own checks and
+# the views see the final databases. Each sign-off then runs whole, one after the other.
 signoff: final routed-picture
-	$(MAKE) check-floorplan check-implementation scan-sim reset-sim views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) eco eco-picture
+	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check views
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
+
+# the same with the release bars, under which nothing may be open
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # SLVT share, pass-through stages, and clock insertion and port-register spread, on the routed netlist
 .PHONY: check-implementation check-implementation-selftest
@@ -333,9 +408,9 @@ check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
 # upstream of the final layout is remade there.
 .PHONY: views views-frozen views-eco view-files update-views
 
-ECO_DIR ?= $(BUILD)/eco
 ECO_KIT_DIR ?= $(ECO_DIR)/kit
 VIEWS_SOURCE ?= $(BUILD)/layout
+VIEWS_STAGE ?= 7_final
 VIEWS_DIR ?= $(BUILD)/views/frozen
 VIEWS_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_CORNERS = SS TT FF
@@ -343,16 +418,16 @@ VIEW_MODES = func shift
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 VIEW_CORNER_STAMPS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).corner.sha256)
-VIEW_SOURCE_FILES = $(VIEWS_SOURCE)/7_final.odb $(VIEWS_RULES) flow/settings.tcl flow/views_settings.tcl
-view_env = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_RULES=$(VIEWS_RULES)
+VIEW_SOURCE_FILES = $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(VIEWS_RULES) flow/settings.tcl flow/views_settings.tcl
+view_env = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_RULES=$(VIEWS_RULES)
 
-views: views-frozen $(if $(wildcard $(ECO_DIR)/7_final.odb),views-eco)
+views: views-frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),views-eco)
 
 views-frozen: $(LAYOUT_DIR)/7_final.gds
 	$(MAKE) view-files VIEWS_SOURCE=$(LAYOUT_DIR) VIEWS_DIR=$(BUILD)/views/frozen
 
-views-eco: $(ECO_DIR)/7_final.gds
-	$(MAKE) view-files VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(BUILD)/views/eco \
+views-eco: $(ECO_DIR)/8_eco.gds
+	$(MAKE) view-files VIEWS_SOURCE=$(ECO_DIR) VIEWS_STAGE=8_eco VIEWS_DIR=$(BUILD)/views/eco \
 	  VIEWS_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
 
 # one session at a time, since each takes four threads
@@ -364,11 +439,11 @@ $(VIEWS_DIR)/%: LAYOUT_DIR = $(VIEWS_DIR)
 
 # layout, netlists and abstract
 $(VIEWS_DIR)/abstract.sha256: FORCE
-	$(call stamp,$(VIEW_SOURCE_FILES) $(VIEWS_SOURCE)/7_final.gds $(VIEWS_SOURCE)/7_final.v flow/views_abstract.tcl,$(layout_versions))
+	$(call stamp,$(VIEW_SOURCE_FILES) $(VIEWS_SOURCE)/$(VIEWS_STAGE).gds $(VIEWS_SOURCE)/$(VIEWS_STAGE).v flow/views_abstract.tcl,$(layout_versions))
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract.sha256
-	cp $(VIEWS_SOURCE)/7_final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(VIEWS_SOURCE)/7_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(VIEWS_SOURCE)/$(VIEWS_STAGE).gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(VIEWS_SOURCE)/$(VIEWS_STAGE).v $(VIEWS_DIR)/$(TOP).v
 	$(view_env) $(call run_layout,views_abstract)
 
 # reference registers of each mode, measured at every corner at once
@@ -382,7 +457,7 @@ $(VIEWS_DIR)/reference.func.tsv $(VIEWS_DIR)/reference.shift.tsv &: $(VIEWS_DIR)
 	done
 
 $(VIEW_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/reference.%.tsv constraints/$(TOP).%.sdc scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py constraints/$(TOP).$*.sdc $< --layout $(VIEWS_SOURCE)/7_final.odb --out $@
+	python3 scripts/handoff_sdc.py constraints/$(TOP).$*.sdc $< --layout $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb --out $@
 
 # timing model and parasitics, one corner a session
 $(VIEW_CORNER_STAMPS): $(VIEWS_DIR)/%.corner.sha256: $(VIEWS_DIR)/$(TOP).func.sdc FORCE
@@ -394,7 +469,7 @@ $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP).%.lib: $(VIEWS_DIR)/%.corner.sha256
 
 # committed copies of the small views, which sign-off compares with a fresh build
 update-views: views
-	for stage in frozen $(if $(wildcard $(ECO_DIR)/7_final.odb),eco); do \
+	for stage in frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco); do \
 	  mkdir -p views/$$stage && cp $(addprefix $(BUILD)/views/$$stage/$(TOP).,lef $(addsuffix .lib,$(VIEW_CORNERS)) \
 	    $(addsuffix .sdc,$(VIEW_MODES))) views/$$stage/ || exit 1; \
 	done

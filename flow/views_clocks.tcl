@@ -7,7 +7,7 @@ foreach corner $view_corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $source_dir/7_final.odb
+read_db $source_dir/$source_stage.odb
 extract_to $build_dir/clocks.spef $view_corners
 file delete $build_dir/clocks.spef
 

@@ -3,6 +3,7 @@ source [file dirname [info script]]/settings.tcl
 # source database and extraction rules
 # The ECO's views come from its own folder, and its kit raises the wire capacitance in the rules.
 set source_dir $::env(VIEWS_SOURCE)
+set source_stage $::env(VIEWS_STAGE)
 set rules $platform_dir/rcx_patterns.rules
 if {[info exists ::env(VIEWS_RULES)]} {
   set rules $::env(VIEWS_RULES)

@@ -23,3 +23,27 @@ gmm_slice,setup_slack_ns,0.098234
 gmm_slice,synth_cells,47602
 gmm_slice,timed_endpoints,56379
 gmm_slice,wire_length_um,494293
+gmm_slice_eco,bench_cycles,18898
+gmm_slice_eco,bench_first_handover_cycles,1309.3
+gmm_slice_eco,bench_frame_scores_per_cycle,0.7966
+gmm_slice_eco,bench_frame_scores_per_cycle_n32,0.7791
+gmm_slice_eco,bench_frame_scores_per_cycle_n8,0.7166
+gmm_slice_eco,bench_frame_set_latency_cycles,689.3
+gmm_slice_eco,bench_frames_per_fetch,4
+gmm_slice_eco,bench_workload_end_ns,17536
+gmm_slice_eco,bench_workload_start_ns,376.391
+gmm_slice_eco,cell_area_um2,9122.11
+gmm_slice_eco,core_area_um2,33034.8
+gmm_slice_eco,core_aspect_ratio,2
+gmm_slice_eco,die_area_um2,33872.3
+gmm_slice_eco,excepted_endpoints,817
+gmm_slice_eco,exceptions,10
+gmm_slice_eco,hold_slack_ns,0.004352
+gmm_slice_eco,max_delays_ns,0.943
+gmm_slice_eco,period_ns,0.943
+gmm_slice_eco,power_mw,78.7986
+gmm_slice_eco,scoring_efficiency,0.99575
+gmm_slice_eco,setup_slack_ns,0.095996
+gmm_slice_eco,synth_cells,47602
+gmm_slice_eco,timed_endpoints,56379
+gmm_slice_eco,wire_length_um,494356

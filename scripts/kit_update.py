@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the updated kit from the installed ASAP7 platform into a build folder."""
+"""Derive the updated kit from the installed ASAP7 platform, or find its withdrawn cells in a netlist."""
 
 import argparse
 import gzip
@@ -349,11 +349,41 @@ def raise_extraction_rules(source, target):
     return scaled
 
 
+def check_netlist(path):
+    """Instances of withdrawn cells in a gate-level netlist, by master."""
+    found = {}
+    instance = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
+    instances = 0
+    with open(path) as netlist:
+        for line in netlist:
+            match = instance.match(line)
+            if not match or split_name(match.group(1)) is None:
+                continue
+            instances += 1
+            if withdrawn(match.group(1)):
+                found.setdefault(match.group(1), []).append(match.group(2))
+    if instances == 0:
+        print(f"error: {path} has no instance of a kit cell")
+        print("WITHDRAWN FAIL")
+        return 1
+    print(f"{path}: {instances} kit cells, {sum(len(names) for names in found.values())} withdrawn")
+    for master, names in sorted(found.items()):
+        print(f"  {master}: {len(names)} ({', '.join(names[:5])}{', ...' if len(names) > 5 else ''})")
+    print("WITHDRAWN FAIL" if found else "WITHDRAWN PASS")
+    return 1 if found else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--platform", required=True, type=Path)
-    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--platform", type=Path)
+    parser.add_argument("--out", type=Path)
+    parser.add_argument("--check", type=Path, metavar="NETLIST",
+                        help="fail if the netlist holds a withdrawn cell, in place of deriving the kit")
     args = parser.parse_args()
+    if args.check:
+        return check_netlist(args.check)
+    if not args.platform or not args.out:
+        parser.error("--platform and --out are needed to derive the kit")
     platform = args.platform
     args.out.mkdir(parents=True, exist_ok=True)
 
