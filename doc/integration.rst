@@ -73,8 +73,7 @@ synchronized copy of it. The chip should time both resets as asynchronous
 inputs bounded to 943 ps, as the block's SDC does. Bits 60 to 16
 of ``req_data`` are ignored by the block and have no arcs, and ``scan_en``
 has none because functional mode holds it at 0. The area in the model counts
-the block's instances. The footprint is the LEF's size, 248.4 by 125.28 um
-on the three-frame layout.
+the block's instances. The footprint is the LEF's size, 259.2 by 130.68 um.
 
 The kit has one set of extraction rules, so the three SPEF files carry the
 same wires and differ only in the last digits of a few coupling capacitances.
@@ -111,10 +110,11 @@ crossing path is bounded to 943 ps inside the block, so the chip's
 constraints should declare the two clocks asynchronous.
 
 Each clock has its own tree, which starts at its pin. The mean arrival at the
-registers, measured by sign-off on the three-frame layout (run
-``signoff-full4``), is given below. The port registers of each clock lie
-within 15.2 ps of that clock's mean, and the skew over all registers is
-34.6 ps.
+registers, measured by sign-off run ``signoff-f4-2``, is given below. The
+port registers of each clock lie within 13.9 ps of that clock's mean, and the
+skew over all registers is 56.6 ps, most of it the late branch of the
+parser's bank write registers. The SRAM clock pins lead the core registers'
+mean by 51.8 to 101.9 ps at SS.
 
 .. list-table:: Mean clock arrival at the registers, ps
    :header-rows: 1
@@ -124,13 +124,13 @@ within 15.2 ps of that clock's mean, and the skew over all registers is
      - TT
      - FF
    * - ``core_clk``
-     - 218.8
-     - 161.1
-     - 129.0
+     - 234.0
+     - 174.8
+     - 142.2
    * - ``fab_clk``
-     - 184.3
-     - 134.8
-     - 107.2
+     - 256.2
+     - 191.0
+     - 153.9
 
 Port budgets
 ------------
@@ -142,8 +142,8 @@ or clock-to-output and the wire to the pin. That leaves 535 ps inside for the
 decoder ports, 662 ps for the stream and 587 ps for each pass-through leg, as
 the *Design plan* derives them (section Timing budget). Pins are on M5 on
 the north and south edges and on M6 on the west and east edges. Positions
-are in um from the block's south-west corner, on the three-frame layout of
-run ``signoff-full4``, and the LEF gives them exactly.
+are in um from the block's south-west corner, and the LEF gives them
+exactly.
 
 .. list-table::
    :header-rows: 1
@@ -159,70 +159,70 @@ run ``signoff-full4``, and the LEF gives them exactly.
    * - north
      - ``frm_valid``, ``frm_ready``, ``frm_data``, ``frm_last``
      - core
-     - x 55.3 to 99.6
+     - x 57.6 to 103.9
      - 380 ps
      - 380 ps
      - 2.0 ns
    * - north
      - ``core_clk``
      - core
-     - x 102.1
+     - x 106.5
      - clock
      -
      - clock
    * - north
      - ``core_rst_n``
      - core
-     - x 107.0
+     - x 111.6
      - 943 ps at most
      -
      - held at 1
    * - north
      - ``req_valid``, ``req_ready``, ``req_data``
      - core
-     - x 109.4 to 153.8
+     - x 114.2 to 160.4
      - 380 ps
      - 380 ps
      - 2.0 ns
    * - north
      - ``scan_en``
      - both
-     - x 158.7
+     - x 165.6
      - static
      -
      - static
    * - north
      - ``scan_in``, ``scan_out``
      - both
-     - x 159.9 to 178.4
+     - x 166.9 to 186.2
      - 380 ps
      - 380 ps
      - 2.0 ns
    * - north
      - ``scr_valid``, ``scr_ready``, ``scr_data``
      - core
-     - x 198.1 to 237.5
+     - x 206.7 to 247.8
      - 380 ps
      - 380 ps
      - 2.0 ns
    * - south
      - ``prm_valid``, ``prm_ready``, ``prm_data``
      - fabric
-     - x 105.6 to 142.9
+     - x 110.9 to 148.2
      - 550 ps
      - 550 ps
      - 2.0 ns
    * - south
      - ``fab_clk``
      - fabric
-     - x 124.1
+     - x 129.5
      - clock
      -
      - clock
    * - south
      - ``fab_rst_n``
      - fabric
-     - x 124.3
+     - x 129.7
      - 943 ps at most
      -
      - held at 1
@@ -315,9 +315,8 @@ The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh,
 M8. Signals use M1 to M7 only. The static drop limit of 3% of 0.63 V at SS is
 the block's share, and the chip's own grid adds its drop on top.
 
-The figures below are those of sign-off run ``signoff-full4`` on the
-three-frame layout, named as in that run's report. They will be renewed from
-the sign-off of the four-frame layout. Power is that of the testbench's
+The figures below are those of sign-off run ``signoff-f4-2``, named as in
+that run's report. Power is that of the testbench's
 workload run in functional mode at SS, the sign-off power corner, with
 activity from a simulation without cell delays, so glitch power is left out.
 The macros' power rests only on their Liberty and on the macro power set in
@@ -330,39 +329,41 @@ the sign-off limits, so every figure that includes it is an estimate.
      - value
      - meaning
    * - ``power_mw``
-     - 75.0 mW
-     - total over the workload of 17.8 us
+     - 78.4 mW
+     - total over the workload of 17.2 us
    * - ``macro_power_mw``
      - 56.1 mW
      - the eleven SRAM macros (estimate)
    * - ``sequential_power_mw``
-     - 10.0 mW
+     - 12.5 mW
      - flops, latches and clock gates
    * - ``combinational_power_mw``
-     - 5.8 mW
+     - 5.7 mW
      - logic
    * - ``clock_power_mw``
-     - 3.1 mW
+     - 4.2 mW
      - clock trees
    * - ``leakage_power_mw``
-     - 1.8 mW
+     - 1.9 mW
      - leakage at SS, part of the four figures above
    * - ``ir_drop_pct``
-     - 1.58%
-     - worst static drop (9.96 mV on ``VSS``, 9.67 mV on ``VDD``), with each
+     - 2.02%
+     - worst static drop (12.7 mV on ``VSS``, 9.65 mV on ``VDD``), with each
        net fed at its M9 pin shapes (estimate)
 
 Scan
 ----
 
-The block has eight scan chains, each in one clock domain, with no lockup
-latch. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, so the ports
-of chains 6 and 7 connect to fabric flops and the others to core flops. The
-scan flops have an inverting output, and a chain of parity 1 delivers the
-complement of the bit that was shifted in. The lengths below come from the
-chain trace (``scripts/scan_chains.py``) of the routed netlist that run
-``signoff-full4`` signed off, which holds 11,643 scan flops, all of them on a
-chain.
+The block has eight scan chains. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. Chains 0 to 5 hold core flops, chain 6 starts in the core
+domain and ends in the fabric domain, and chain 7 holds fabric flops. Each
+chain walks one clock-gate group at a time, and a lockup latch (``DLLx1``) on
+the launching flop's clock stands wherever the clock net changes, 94 in all,
+including the domain change of chain 6. The scan flops have an inverting
+output, and a chain of parity 1 delivers the complement of the bit that was
+shifted in. The lengths below come from the chain trace
+(``scripts/scan_chains.py``) of the routed netlist that run ``signoff-f4-2``
+signed off, which holds 13,331 scan flops, all of them on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -371,18 +372,27 @@ chain.
      - clock
      - length
      - parity
-   * - 0, 2, 4
+     - lockup latches
+   * - 0, 2, 3, 5
      - ``core_clk``
-     - 1463
-     - 1
-   * - 1, 3, 5
-     - ``core_clk``
-     - 1464
+     - 1666
      - 0
-   * - 6, 7
-     - ``fab_clk``
-     - 1431
+     - 7, 11, 16, 10
+   * - 1, 4
+     - ``core_clk``
+     - 1667
      - 1
+     - 14, 13
+   * - 6
+     - ``core_clk``, then ``fab_clk``
+     - 1667
+     - 1
+     - 17
+   * - 7
+     - ``fab_clk``
+     - 1666
+     - 0
+     - 6
 
 In shift mode ``scan_en`` is 1 and both clocks run in phase at 100 MHz. The
 shift constraints hold both resets inactive. The scan-shift simulation

@@ -252,12 +252,35 @@ changes that its record gives.
      - 0
      - 52,852
      - 9,125.4
+   * - eco-trial-1
+     - stage of a5b644b, on the layout of signoff-full4
+     - 3
+     - ECO sign-off by groups, each passed
+     - +106.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 56,554
+     - 8,668.0
+   * - eco-f4-1
+     - a5b644b, ECO on route-f4-6
+     - 4
+     - ECO sign-off: PASS
+     - +96.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 52,889
+     - 9,122.1
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
 ``three_frame_signoff.rst``, ``rtl_freeze.rst``, ``hold_repair.rst``
 (``route-f4-1`` to ``route-f4-5``), ``four_frame_signoff.rst``
-(``signoff-f4-1`` and ``signoff-f4-2``). ``signoff.csv`` holds the figures of
-``signoff-f4-2``, which the record check compares later runs with. Trials
-``route-f4-4c`` and ``route-f4-4e`` changed only the SRAM clock choice and
-reach, and gave the layout of ``route-f4-4b`` again.
+(``signoff-f4-1`` and ``signoff-f4-2``), ``eco.rst`` (``eco-f4-1``).
+``signoff.csv`` holds the figures of ``signoff-f4-2`` and of ``eco-f4-1``,
+which the record check compares later runs with. Trials ``route-f4-4c`` and
+``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
+layout of ``route-f4-4b`` again.
