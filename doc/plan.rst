@@ -144,9 +144,11 @@ Clocks and resets
 ``core_clk`` enters at the north edge and ``fab_clk`` at the south edge. The
 fabric tree runs along the bank row to the loader's fabric side and to both
 pass-through fences. Port registers of each clock are balanced to within
-30 ps of that clock's mean arrival. SRAM clock pins are taken from early
-leaves of the core tree, and their input registers sit beside the pins, so
-the macros' 50 ps hold is met without buffer chains.
+30 ps of that clock's mean arrival. SRAM clock pins are taken off the tree
+while it is built and then hang, each behind a buffer of its own, on the
+latest ungated tree net (the root included) that still leads the registers'
+mean by 60 ps at SS. Their input registers sit beside the pins, so the
+macros' 50 ps hold is met without buffer chains.
 
 Each domain synchronizes its own reset (asynchronous assertion, release on
 the second edge) and takes a copy of the other domain's reset through a
@@ -294,9 +296,15 @@ Scan
 ----
 
 Every functional flop but the reset synchronizers' is a scan flop. Eight
-chains are stitched by location after global placement, balanced within
-10%, each in one clock domain, and none ends on a synchronizer's first
-stage. Shift runs at 100 MHz on both clocks, with ``scan_en`` on every scan
+chains are stitched after global placement, balanced within 10%, and none
+ends on a synchronizer's first stage. Chains 0 to 5 are core chains, chain 6
+passes from the core domain into the fabric domain and chain 7 is a fabric
+chain. Each chain walks one clock-gate group at a time, the groups from west
+to east and each as a snake by location. Wherever the clock net changes
+along a chain, a lockup latch on the launching flop's clock holds the bit
+through the high phase, so no shift link's hold rests on the skew between
+two subtrees. The latches join their launching flop's leaf once the tree is
+built. Shift runs at 100 MHz on both clocks, with ``scan_en`` on every scan
 flop and every clock gate's test enable.
 
 Kit update

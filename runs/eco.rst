@@ -20,7 +20,18 @@ the extraction rules with M1 to M7 capacitance times 1.1. On M2, for example,
 capacitance row of M1 to M7 in the rules (2,005 rows) rises by the same
 factor.
 
-The frozen layout held 292 withdrawn instances, and 0 were left:
+The 72 withdrawn names are these 24 cells, each in L, R and SL:
+
+.. code-block:: text
+
+   AOI211x1 AOI211xp5 AOI221x1 AOI221xp5 AOI222xp33 AOI311xp33 AOI321xp33 AOI322xp5
+   AOI331xp33 AOI332xp33 AOI333xp33 OAI211xp5 OAI221xp5 OAI222xp33 OAI311xp33
+   OAI321xp33 OAI322xp33 OAI331xp33 OAI332xp33 OAI333xp33 XNOR2x1 XNOR2xp5 XOR2x1
+   XOR2xp5
+
+The kit's A2O1A1I and O2A1O1I cells also have three input groups but are not
+AND-OR-invert or OR-AND-invert cells by name, and are kept. The frozen layout
+held 292 withdrawn instances, and 0 were left:
 
 .. list-table::
    :header-rows: 1
