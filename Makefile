@@ -192,31 +192,10 @@ $(LAYOUT_DIR)/7_final.png: $(LAYOUT_DIR)/routed_picture.sha256
 	  > $(LAYOUT_DIR)/routed_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
 
-# kit update, dry run on a routed database
-# The database is copied into the dry run's own folder first, so the layout can be rebuilt meanwhile.
-.PHONY: eco-dry-run
-
-ECO_DRY_DIR = $(BUILD)/eco_dry
-ECO_DRY_SOURCE ?= $(BUILD)/layout/7_final.odb
+# files of the installed kit that the kit update derives from
 KIT_FILES = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
   $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
   $(foreach group,AO OA SIMPLE INVBUF SEQ,$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_*_nldm_*.lib*)))
-
-eco-dry-run: $(ECO_DRY_DIR)/eco_dry_run.rpt
-
-$(ECO_DRY_DIR)/kit.sha256: FORCE
-	$(call stamp,scripts/kit_update.py $(KIT_FILES),$(PLATFORM_DIR))
-
-$(ECO_DRY_DIR)/kit/withdrawn.txt: $(ECO_DRY_DIR)/kit.sha256
-	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_DRY_DIR)/kit
-
-$(ECO_DRY_DIR)/eco_dry_run.sha256: $(ECO_DRY_DIR)/kit/withdrawn.txt FORCE
-	$(call stamp,$(ECO_DRY_SOURCE) $(ECO_DRY_DIR)/kit/* $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/eco_dry_run.tcl,$(layout_versions))
-
-$(ECO_DRY_DIR)/eco_dry_run.rpt: LAYOUT_DIR = $(ECO_DRY_DIR)
-$(ECO_DRY_DIR)/eco_dry_run.rpt: $(ECO_DRY_DIR)/eco_dry_run.sha256
-	cmp -s $(ECO_DRY_SOURCE) $(LAYOUT_DIR)/7_final.odb || cp $(ECO_DRY_SOURCE) $(LAYOUT_DIR)/7_final.odb
-	$(call run_layout,eco_dry_run)
 
 # kit-update ECO on the frozen routed database
 # The frozen layout is copied into the ECO's folder first and stays as it is. It is not remade here when

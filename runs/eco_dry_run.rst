@@ -2,7 +2,8 @@ Kit-update dry run on the first routed database
 ===============================================
 
 Run ``eco-dry-1`` applied the kit update to the routed four-frame database
-of ``route-1`` (``make eco-dry-run``): the withdrawn cells were replaced,
+of ``route-1`` (``make eco-dry-run`` at commit ``ec5423c``, a stage that the
+ECO stage replaced once the RTL was frozen): the withdrawn cells were replaced,
 the touched nets rerouted, and the layout extracted with M1 to M7
 capacitance raised by 10%. No timing repair was run. The run checks finding
 R6 of the design review before the RTL is frozen.
