@@ -219,7 +219,7 @@ $(ECO_DIR)/8_eco.sha256: $(ECO_DIR)/kit/withdrawn.txt $(ECO_START).gds FORCE
 	$(call stamp,$(ECO_START).odb $(ECO_START).def $(ECO_START).v $(ECO_DIR)/kit/* $(FUNC_SDC) \
 	  $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/eco.tcl flow/merge_gds.py,$(layout_versions) $(shell klayout -v))
 
-$(ECO_DIR)/8_eco.gds: LAYOUT_DIR = $(ECO_DIR)
+$(ECO_DIR)/8_eco.gds: private LAYOUT_DIR = $(ECO_DIR)
 $(ECO_DIR)/8_eco.gds: $(ECO_DIR)/8_eco.sha256
 	for kind in odb def v; do \
 	  cmp -s $(ECO_START).$$kind $(ECO_DIR)/start.$$kind || cp $(ECO_START).$$kind $(ECO_DIR)/start.$$kind || exit 1; \
@@ -414,7 +414,7 @@ views-eco: $(ECO_DIR)/8_eco.gds
 view-files: $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS)
 	ls -l $(VIEWS_DIR)/$(TOP).*
 
-$(VIEWS_DIR)/%: LAYOUT_DIR = $(VIEWS_DIR)
+$(VIEWS_DIR)/%: private LAYOUT_DIR = $(VIEWS_DIR)
 
 # layout, netlists and abstract
 $(VIEWS_DIR)/abstract.sha256: FORCE
