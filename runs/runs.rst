@@ -274,6 +274,17 @@ changes that its record gives.
      - 0
      - 52,889
      - 9,122.1
+   * - release-1
+     - 3c37961, clean checkout, make release
+     - 4
+     - sign-off of both levels with the release bars: PASS, PASS
+     - +98.2 (ECO +96.0)
+     - 0
+     - +4.3 (ECO +4.4)
+     - 0
+     - 0
+     - 52,852 (ECO 52,889)
+     - 9,125.4 (ECO 9,122.1)
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
