@@ -18,6 +18,12 @@ built (``make update-views``). A change then shows up in review, and sign-off
 compares them with a fresh build. Each committed view says in its first
 line that it is generated, and by what.
 
+A chip built on the updated kit takes the ECO's views. They have the same
+outline, pins and port registers as the frozen design's, and differ in the
+292 replaced cells and in wires extracted with M1 to M7 capacitance raised by
+10%, so their arcs are up to about 16 ps slower on the fabric clock and 2 ps
+on the core clock (run record of the ECO).
+
 .. list-table::
    :header-rows: 1
    :widths: 26 12 62
