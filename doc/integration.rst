@@ -21,8 +21,9 @@ line that it is generated, and by what.
 A chip built on the updated kit takes the ECO's views. They have the same
 outline, pins and port registers as the frozen design's, and differ in the
 292 replaced cells and in wires extracted with M1 to M7 capacitance raised by
-10%, so their arcs are up to about 16 ps slower on the fabric clock and 2 ps
-on the core clock (run record of the ECO).
+10%. The block's worst setup slack at SS is 2.2 ps lower on the core clock
+and 15.6 ps lower on the fabric clock than in the frozen design (run record
+of the ECO).
 
 .. list-table::
    :header-rows: 1
