@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
-S1 to S5, and a review of the first signed-off layout added L1 to L7. Every
+S1 to S5, and a review of the first signed-off layout added L1 to L7, and a review of the
+release 1.1 plan added E1 to E4. Every
 case below failed on the plan or the layout as first written. The table
 gives the fix that the design carries and the test or run that covers it.
 Runs named in the last column are runs of the top-level testbench
@@ -216,4 +217,40 @@ Runs named in the last column are runs of the top-level testbench
      - The README's targets table gave no figure for the fabric clock.
      - Every target is given with its figure and the run that made it.
      - README
-
+   * - E1
+     - high
+     - A spare SDFHx1 with a tied clock reaches scan stitching, which finds
+       no clock for it and stops the place stage. Added after stitching, the
+       floorplan check's chain count and the scan trace count it as a scan
+       flop in no chain.
+     - Every spare is named by one pattern set in the flow's settings.
+       Scan stitching, the chain count and the scan trace skip it.
+     - the place stage with spares, ``make check-floorplan`` and ``make
+       scan-sim``; their self-tests, in which an unchained flop outside the
+       pattern still fails
+   * - E2
+     - high
+     - Copying each changed register's fan-in cone from a new synthesis
+       takes the whole final add of every merger, which no spare island
+       holds and the metal-only rule forbids adding.
+     - The patch is written from the change: the carry into bit 5 of the
+       final add is rebuilt from the nearest spares. The base anticipates
+       nothing.
+     - the metal-only ECO's record (spares used and their distances), and
+       its sign-off (``equiv`` against the resynthesized revised RTL,
+       ``rtl`` against the revised RTL, ``frozen`` with ``base_layers``)
+   * - E3
+     - medium
+     - The kit-update ECO's list of removed cells names instances of
+       release 1.0's netlist, which a new base does not have.
+     - The list is generated from the new base by the ECO stage and
+       committed with its generator.
+     - the kit-update ECO's sign-off on the release 1.1 base (``frozen``)
+   * - E4
+     - low
+     - The spare area was given as about 800 cells and under 1% of the
+       cell area, without the islands' tie cells.
+     - About 950 cells and 1.3% of the cell area. The outline is sized
+       before spares exist and holds.
+     - the implementation check's spare report by kind and region, the
+       outline goals in the base's sign-off

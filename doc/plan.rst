@@ -316,3 +316,81 @@ threshold flavour, and raises M1 to M7 capacitance by 10%. It is applied as
 an ECO on the routed database. At SS an XOR2x2 is 8 to 10 ps slower than an
 XOR2x1 and an XNOR2x2 12 to 15 ps slower, so an arithmetic stage of six XOR
 levels can lose about 100 ps, which the planned margin absorbs.
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to the base and lands one change of the
+specification, the rounded interpolation of the log-add correction, as a
+metal-only ECO on the kit-updated database. Three levels are built and
+signed off, each with its own sign-off configuration and the same limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - level
+     - start
+     - function
+     - what may change
+   * - ``gmm_slice``
+     - RTL of release 1.0
+     - floor interpolation, plus spare cells
+     - everything but the outline and pins of release 1.0
+   * - ``gmm_slice_eco``
+     - routed ``gmm_slice``
+     - as the base, on the updated kit
+     - cells that the kit withdraws, repair, the changed nets
+   * - ``gmm_slice_meco``
+     - routed ``gmm_slice_eco``
+     - rounded interpolation
+     - metal and via layers only
+
+The chip floorplan uses release 1.0's LEF, so every level keeps its die,
+core, pin shapes and pin order exactly. A project check compares each built
+LEF with a reference taken from release 1.0's and fails on any difference
+but obstructions.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare islands are placed after global placement on a regular grid over the
+standard-cell area, about one per 20 by 20 um, and none over the macros,
+their pin channels or the pass-through fences. Each island holds INVx2,
+BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+XOR2x2, XNOR2x2 and one SDFHx1, every one a kind that the kit update keeps,
+with its own tie cells. Inputs are tied and outputs left open. The gates are
+``dont_touch``. The flop is left free, because the tree builder stops on a
+``dont_touch`` flop, and its clock and data are tied, so it is in no tree.
+
+Every spare is named ``spare_*``, a pattern set once in the flow's
+settings. Scan stitching, the floorplan check's chain count and the scan
+trace skip that pattern, and the hold and timing repairs never touch a spare.
+About 65 islands of 15 cells give about 950 cells, 1.3% of the cell area.
+The outline is sized from the synthesized netlist before spares exist, so
+the release 1.0 outline holds and utilization rises by about half a point.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+No tool computes a functional patch, and copying the fan-in cone of each
+merger's ``running`` register from a new synthesis would take the whole
+final add, over 100 cells per merger with full adders among them, which no
+island holds. The patch is therefore written from the change itself.
+
+Bits 4:0 of the scaled maximum in the final add are zero, so the revised
+rule sets bit 4 to add 16 ahead of the shift by five. Only the carry into
+bit 5 changes, from ``s4 & c4`` to ``s4 | c4``, where ``s4`` and ``c4`` are
+bit 4 of the stored interpolation sum and carry. Their flops give only QN,
+so the new carry is one NAND2 of the two QN nets where synthesis made the
+carry a gate of its own. Where it folded the carry into bit 5, the bit-5 sum
+and carry are rebuilt from NAND2, XOR2x2 and AND2x2 spares. Saturation at
+32767 is unchanged, and a negative ``t1 - t0`` needs nothing, because every
+row of the interpolation product is non-negative.
+
+The ECO stage traces forward from those flops to the logic of the carry in
+each of the four mergers, connects the nearest free spares, leaves the
+replaced gates in place with their outputs freed and routes only the changed
+nets on M1 to M7. It then times both modes at SS, TT and FF under the kit
+update's capacitance and repairs only with spares or by rewiring. The base
+holds nothing placed or kept for this change.
