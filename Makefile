@@ -385,7 +385,7 @@ check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
 # Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.
 # A second make builds them and reads the source folder only through content stamps, so nothing
 # upstream of the final layout is remade there.
-.PHONY: views views-frozen views-eco view-files update-views
+.PHONY: views views-frozen views-eco views-meco view-files update-views
 
 ECO_KIT_DIR ?= $(ECO_DIR)/kit
 VIEWS_SOURCE ?= $(BUILD)/layout
@@ -400,13 +400,21 @@ VIEW_CORNER_STAMPS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).cor
 VIEW_SOURCE_FILES = $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(VIEWS_RULES) flow/settings.tcl flow/views_settings.tcl
 view_env = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_RULES=$(VIEWS_RULES)
 
-views: views-frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),views-eco)
+MECO_DIR ?= $(BUILD)/meco
+VIEW_LEVELS = frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco) $(if $(wildcard $(MECO_DIR)/9_meco.odb),meco)
+
+views: $(addprefix views-,$(VIEW_LEVELS))
 
 views-frozen: $(LAYOUT_DIR)/7_final.gds
 	$(MAKE) view-files VIEWS_SOURCE=$(LAYOUT_DIR) VIEWS_DIR=$(BUILD)/views/frozen
 
 views-eco: $(ECO_DIR)/8_eco.gds
 	$(MAKE) view-files VIEWS_SOURCE=$(ECO_DIR) VIEWS_STAGE=8_eco VIEWS_DIR=$(BUILD)/views/eco \
+	  VIEWS_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
+
+# the metal-only ECO is extracted with the kit update's rules, like the ECO it starts from
+views-meco: $(MECO_DIR)/9_meco.gds
+	$(MAKE) view-files VIEWS_SOURCE=$(MECO_DIR) VIEWS_STAGE=9_meco VIEWS_DIR=$(BUILD)/views/meco \
 	  VIEWS_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
 
 # one session at a time, since each takes four threads
@@ -448,7 +456,7 @@ $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP).%.lib: $(VIEWS_DIR)/%.corner.sha256
 
 # committed copies of the small views, which sign-off compares with a fresh build
 update-views: views
-	for stage in frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco); do \
+	for stage in $(VIEW_LEVELS); do \
 	  mkdir -p views/$$stage && cp $(addprefix $(BUILD)/views/$$stage/$(TOP).,lef $(addsuffix .lib,$(VIEW_CORNERS)) \
 	    $(addsuffix .sdc,$(VIEW_MODES))) views/$$stage/ || exit 1; \
 	done
