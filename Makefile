@@ -460,3 +460,38 @@ update-views: views
 	  mkdir -p views/$$stage && cp $(addprefix $(BUILD)/views/$$stage/$(TOP).,lef $(addsuffix .lib,$(VIEW_CORNERS)) \
 	    $(addsuffix .sdc,$(VIEW_MODES))) views/$$stage/ || exit 1; \
 	done
+
+# checks of the views as the chip takes them, on each level whose views are built
+# Each level's views are checked where make views left them. A missing file stops the check.
+.PHONY: check-views check-views-selftest check-lef check-lef-selftest
+
+VIEW_CHECK_DIR = $(BUILD)/views/checks
+
+check-views: check-lef
+check-views-selftest: check-lef-selftest
+
+check-lef: $(addprefix check-lef-,$(VIEW_LEVELS))
+
+# outline and pins against release 1.0's LEF, which the chip floorplan uses
+LEF_REFERENCE = views/release-1.0.lef.txt
+
+check-lef-%: FORCE
+	python3 scripts/lef_reference.py $(BUILD)/views/$*/$(TOP).lef --compare $(LEF_REFERENCE)
+
+# One pin shape moved by 0.048 um must fail, and an obstruction changed alone must pass.
+check-lef-selftest: FORCE
+	rm -rf $(VIEW_CHECK_DIR)/lef && mkdir -p $(VIEW_CHECK_DIR)/lef
+	awk '/^  PIN pt_in_data\[7\]$$/ {pin = 1} pin && /^ *RECT / && !moved {$$3 = sprintf("%.3f", $$3 + 0.048); \
+	  $$5 = sprintf("%.3f", $$5 + 0.048); moved = 1} {print}' $(BUILD)/views/frozen/$(TOP).lef > $(VIEW_CHECK_DIR)/lef/pin.lef
+	awk '/^  OBS/ {obstruction = 1} obstruction && /^ *RECT / && !moved {$$4 = "130.000"; moved = 1} {print}' \
+	  $(BUILD)/views/frozen/$(TOP).lef > $(VIEW_CHECK_DIR)/lef/obstruction.lef
+	test "$$(diff $(BUILD)/views/frozen/$(TOP).lef $(VIEW_CHECK_DIR)/lef/pin.lef | grep -c '^>')" = 1
+	test "$$(diff $(BUILD)/views/frozen/$(TOP).lef $(VIEW_CHECK_DIR)/lef/obstruction.lef | grep -c '^>')" = 1
+	if python3 scripts/lef_reference.py $(VIEW_CHECK_DIR)/lef/pin.lef --compare $(LEF_REFERENCE) \
+	  > $(VIEW_CHECK_DIR)/lef/pin.txt; then \
+	  cat $(VIEW_CHECK_DIR)/lef/pin.txt; echo "lef selftest: a moved pin passed"; exit 1; \
+	fi
+	cat $(VIEW_CHECK_DIR)/lef/pin.txt
+	grep -qx 'differs: pin [0-9]* pt_in_data\[7\]' $(VIEW_CHECK_DIR)/lef/pin.txt
+	python3 scripts/lef_reference.py $(VIEW_CHECK_DIR)/lef/obstruction.lef --compare $(LEF_REFERENCE)
+	@echo "lef selftest: the moved pin failed and the changed obstruction passed"
