@@ -463,14 +463,20 @@ update-views: views
 
 # checks of the views as the chip takes them, on each level whose views are built
 # Each level's views are checked where make views left them. A missing file stops the check.
-.PHONY: check-views check-views-selftest check-lef check-lef-selftest
+.PHONY: check-views check-views-selftest check-lef check-lef-selftest check-model check-model-selftest
 
 VIEW_CHECK_DIR = $(BUILD)/views/checks
+level_stage = $(if $(filter frozen,$(1)),$(BUILD)/layout 7_final,$(if $(filter eco,$(1)),$(ECO_DIR) 8_eco,$(MECO_DIR) 9_meco))
+level_env = VIEWS_SOURCE=$(word 1,$(call level_stage,$(1))) VIEWS_STAGE=$(word 2,$(call level_stage,$(1)))
 
-check-views: check-lef
-check-views-selftest: check-lef-selftest
+check-views: check-lef check-model
+check-views-selftest: check-lef-selftest check-model-selftest
+
+# each session takes four threads
+.NOTPARALLEL: check-views check-views-selftest check-lef check-model
 
 check-lef: $(addprefix check-lef-,$(VIEW_LEVELS))
+check-model: $(addprefix check-model-,$(VIEW_LEVELS))
 
 # outline and pins against release 1.0's LEF, which the chip floorplan uses
 LEF_REFERENCE = views/release-1.0.lef.txt
@@ -495,3 +501,48 @@ check-lef-selftest: FORCE
 	grep -qx 'differs: pin [0-9]* pt_in_data\[7\]' $(VIEW_CHECK_DIR)/lef/pin.txt
 	python3 scripts/lef_reference.py $(VIEW_CHECK_DIR)/lef/obstruction.lef --compare $(LEF_REFERENCE)
 	@echo "lef selftest: the moved pin failed and the changed obstruction passed"
+
+# timing model against the flat netlist with its parasitics, port by port under the hand-off SDC
+MODEL_CORNERS = SS FF
+MODEL_TOLERANCE = 5
+# The resets are bounded by a maximum delay that ignores clock latency, which the model's arcs include.
+MODEL_SKIP = core_rst_n,fab_rst_n
+
+check-model-%: private LAYOUT_DIR = $(BUILD)/views/$*
+check-model-%: FORCE
+	for corner in $(MODEL_CORNERS); do \
+	  VIEWS_CORNER=$$corner VIEWS_SIDE=flat $(call level_env,$*) $(call run_layout,views_boundary); \
+	  mv $(LAYOUT_DIR)/views_boundary.log $(LAYOUT_DIR)/views_boundary.flat.$$corner.log; \
+	  python3 scripts/model_wrapper.py $(LAYOUT_DIR)/$(TOP).$$corner.lib --verilog $(LAYOUT_DIR)/boundary/wrapper.v \
+	    --sdc $(LAYOUT_DIR)/$(TOP).func.sdc --references $(LAYOUT_DIR)/boundary/reference.$$corner.tsv \
+	    --out-sdc $(LAYOUT_DIR)/boundary/wrapper.$$corner.sdc || exit 1; \
+	  VIEWS_CORNER=$$corner VIEWS_SIDE=model VIEWS_MODEL=$(LAYOUT_DIR)/$(TOP).$$corner.lib $(call level_env,$*) \
+	    $(call run_layout,views_boundary); \
+	  mv $(LAYOUT_DIR)/views_boundary.log $(LAYOUT_DIR)/views_boundary.model.$$corner.log; \
+	done
+	status=0; for corner in $(MODEL_CORNERS); do \
+	  python3 scripts/compare_boundary.py $(LAYOUT_DIR)/boundary/flat.$$corner.tsv $(LAYOUT_DIR)/boundary/model.$$corner.tsv \
+	    --references $(LAYOUT_DIR)/boundary/reference.$$corner.tsv --tolerance $(MODEL_TOLERANCE) --skip $(MODEL_SKIP) \
+	    --label "$* $$corner" || status=1; \
+	done; exit $$status
+
+# The frozen model's setup arc at pt_in_data[9] is made 20 ps longer at SS, and that port must fail.
+check-model-selftest: private LAYOUT_DIR = $(VIEW_CHECK_DIR)/model
+check-model-selftest: FORCE
+	rm -rf $(LAYOUT_DIR) && mkdir -p $(LAYOUT_DIR)
+	cp $(BUILD)/views/frozen/$(TOP).func.sdc $(BUILD)/views/frozen/boundary/flat.SS.tsv \
+	  $(BUILD)/views/frozen/boundary/reference.SS.tsv $(BUILD)/views/frozen/boundary/wrapper.v \
+	  $(BUILD)/views/frozen/boundary/wrapper.SS.sdc $(LAYOUT_DIR)/
+	python3 scripts/shift_arc.py $(BUILD)/views/frozen/$(TOP).SS.lib --pin 'pt_in_data[9]' --timing-type setup_rising \
+	  --shift 20 --out $(LAYOUT_DIR)/$(TOP).SS.lib
+	VIEWS_CORNER=SS VIEWS_SIDE=model VIEWS_MODEL=$(LAYOUT_DIR)/$(TOP).SS.lib VIEWS_CHECK_DIR=$(LAYOUT_DIR) \
+	  $(call level_env,frozen) $(call run_layout,views_boundary)
+	if python3 scripts/compare_boundary.py $(LAYOUT_DIR)/flat.SS.tsv $(LAYOUT_DIR)/model.SS.tsv \
+	  --references $(LAYOUT_DIR)/reference.SS.tsv --tolerance $(MODEL_TOLERANCE) --skip $(MODEL_SKIP) \
+	  --label "moved arc" > $(LAYOUT_DIR)/compare.txt; then \
+	  cat $(LAYOUT_DIR)/compare.txt; echo "model selftest: a moved arc passed"; exit 1; \
+	fi
+	cat $(LAYOUT_DIR)/compare.txt
+	test "$$(grep -c 'outside' $(LAYOUT_DIR)/compare.txt)" = 1
+	grep -q '^moved arc: pt_in_data\[9\] setup' $(LAYOUT_DIR)/compare.txt
+	@echo "model selftest: the moved arc failed alone"
