@@ -463,20 +463,23 @@ update-views: views
 
 # checks of the views as the chip takes them, on each level whose views are built
 # Each level's views are checked where make views left them. A missing file stops the check.
-.PHONY: check-views check-views-selftest check-lef check-lef-selftest check-model check-model-selftest
+.PHONY: check-views check-views-selftest check-lef check-lef-selftest check-model check-model-selftest \
+  check-abutment check-abutment-selftest
 
 VIEW_CHECK_DIR = $(BUILD)/views/checks
 level_stage = $(if $(filter frozen,$(1)),$(BUILD)/layout 7_final,$(if $(filter eco,$(1)),$(ECO_DIR) 8_eco,$(MECO_DIR) 9_meco))
 level_env = VIEWS_SOURCE=$(word 1,$(call level_stage,$(1))) VIEWS_STAGE=$(word 2,$(call level_stage,$(1)))
+level_layer_rc = $(if $(filter frozen,$(1)),$(PLATFORM_DIR)/setRC.tcl,$(ECO_KIT_DIR)/setRC.tcl)
 
-check-views: check-lef check-model
-check-views-selftest: check-lef-selftest check-model-selftest
+check-views: check-lef check-model check-abutment
+check-views-selftest: check-lef-selftest check-model-selftest check-abutment-selftest
 
 # each session takes four threads
-.NOTPARALLEL: check-views check-views-selftest check-lef check-model
+.NOTPARALLEL: check-views check-views-selftest check-lef check-model check-abutment
 
 check-lef: $(addprefix check-lef-,$(VIEW_LEVELS))
 check-model: $(addprefix check-model-,$(VIEW_LEVELS))
+check-abutment: $(addprefix check-abutment-,$(VIEW_LEVELS))
 
 # outline and pins against release 1.0's LEF, which the chip floorplan uses
 LEF_REFERENCE = views/release-1.0.lef.txt
@@ -546,3 +549,35 @@ check-model-selftest: FORCE
 	test "$$(grep -c 'outside' $(LAYOUT_DIR)/compare.txt)" = 1
 	grep -q '^moved arc: pt_in_data\[9\] setup' $(LAYOUT_DIR)/compare.txt
 	@echo "model selftest: the moved arc failed alone"
+
+# two copies abutted east-west, the west one's pass-through outputs into the east one's inputs
+PASS_THROUGH_BITS = 257
+
+check-abutment-%: private LAYOUT_DIR = $(BUILD)/views/$*
+check-abutment-%: FORCE
+	for corner in SS FF; do \
+	  VIEWS_CORNER=$$corner VIEWS_MODEL=$(LAYOUT_DIR)/$(TOP).$$corner.lib VIEWS_LEF=$(LAYOUT_DIR)/$(TOP).lef \
+	    VIEWS_LAYER_RC=$(call level_layer_rc,$*) $(call level_env,$*) $(call run_layout,views_abutted); \
+	  mv $(LAYOUT_DIR)/views_abutted.log $(LAYOUT_DIR)/views_abutted.$$corner.log; \
+	done
+	python3 scripts/check_abutment.py --setup $(LAYOUT_DIR)/abutted/SS.tsv --hold $(LAYOUT_DIR)/abutted/FF.tsv \
+	  --paths $(PASS_THROUGH_BITS) --label $*
+
+# The frozen model's clock-to-output at pt_out_data[5] is made 150 ps shorter at FF, and that bit's hold
+# (about 100 ps) must fail.
+check-abutment-selftest: private LAYOUT_DIR = $(VIEW_CHECK_DIR)/abutment
+check-abutment-selftest: FORCE
+	rm -rf $(LAYOUT_DIR) && mkdir -p $(LAYOUT_DIR)
+	cp $(BUILD)/views/frozen/$(TOP).func.sdc $(LAYOUT_DIR)/
+	python3 scripts/shift_arc.py $(BUILD)/views/frozen/$(TOP).FF.lib --pin 'pt_out_data[5]' --timing-type rising_edge \
+	  --shift -150 --out $(LAYOUT_DIR)/$(TOP).FF.lib
+	VIEWS_CORNER=FF VIEWS_MODEL=$(LAYOUT_DIR)/$(TOP).FF.lib VIEWS_LEF=$(BUILD)/views/frozen/$(TOP).lef \
+	  VIEWS_LAYER_RC=$(call level_layer_rc,frozen) VIEWS_CHECK_DIR=$(LAYOUT_DIR) $(call level_env,frozen) \
+	  $(call run_layout,views_abutted)
+	if python3 scripts/check_abutment.py --setup $(BUILD)/views/frozen/abutted/SS.tsv --hold $(LAYOUT_DIR)/FF.tsv \
+	  --paths $(PASS_THROUGH_BITS) --label "short output" > $(LAYOUT_DIR)/check.txt; then \
+	  cat $(LAYOUT_DIR)/check.txt; echo "abutment selftest: a short clock-to-output passed"; exit 1; \
+	fi
+	cat $(LAYOUT_DIR)/check.txt
+	grep -q '^short output: hold u_east/pt_in_data\[5\]: -' $(LAYOUT_DIR)/check.txt
+	@echo "abutment selftest: the short clock-to-output failed hold"
