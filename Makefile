@@ -346,10 +346,12 @@ reset-sim-selftest:
 .PHONY: signoff
 
 # Both levels are built to GDS first, the kit-update ECO on the frozen one, so that the own checks and
-# the views see the final databases. Each sign-off then runs whole, one after the other.
+# the views see the final databases. The views are then checked as the chip takes them, and each
+# sign-off runs whole, one after the other.
 signoff: final routed-picture
 	$(MAKE) eco eco-picture
 	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check views
+	$(MAKE) check-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
