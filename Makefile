@@ -346,10 +346,12 @@ reset-sim-selftest:
 .PHONY: signoff
 
 # Both levels are built to GDS first, the kit-update ECO on the frozen one, so that the own checks and
-# the views see the final databases. Each sign-off then runs whole, one after the other.
+# the views see the final databases. The views are then checked as the chip takes them, and each
+# sign-off runs whole, one after the other.
 signoff: final routed-picture
 	$(MAKE) eco eco-picture
 	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check views
+	$(MAKE) check-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 
@@ -385,7 +387,7 @@ check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
 # Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.
 # A second make builds them and reads the source folder only through content stamps, so nothing
 # upstream of the final layout is remade there.
-.PHONY: views views-frozen views-eco view-files update-views
+.PHONY: views views-frozen views-eco views-meco view-files update-views
 
 ECO_KIT_DIR ?= $(ECO_DIR)/kit
 VIEWS_SOURCE ?= $(BUILD)/layout
@@ -400,13 +402,21 @@ VIEW_CORNER_STAMPS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).cor
 VIEW_SOURCE_FILES = $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(VIEWS_RULES) flow/settings.tcl flow/views_settings.tcl
 view_env = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_RULES=$(VIEWS_RULES)
 
-views: views-frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),views-eco)
+MECO_DIR ?= $(BUILD)/meco
+VIEW_LEVELS = frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco) $(if $(wildcard $(MECO_DIR)/9_meco.odb),meco)
+
+views: $(addprefix views-,$(VIEW_LEVELS))
 
 views-frozen: $(LAYOUT_DIR)/7_final.gds
 	$(MAKE) view-files VIEWS_SOURCE=$(LAYOUT_DIR) VIEWS_DIR=$(BUILD)/views/frozen
 
 views-eco: $(ECO_DIR)/8_eco.gds
 	$(MAKE) view-files VIEWS_SOURCE=$(ECO_DIR) VIEWS_STAGE=8_eco VIEWS_DIR=$(BUILD)/views/eco \
+	  VIEWS_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
+
+# the metal-only ECO is extracted with the kit update's rules, like the ECO it starts from
+views-meco: $(MECO_DIR)/9_meco.gds
+	$(MAKE) view-files VIEWS_SOURCE=$(MECO_DIR) VIEWS_STAGE=9_meco VIEWS_DIR=$(BUILD)/views/meco \
 	  VIEWS_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
 
 # one session at a time, since each takes four threads
@@ -448,7 +458,128 @@ $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP).%.lib: $(VIEWS_DIR)/%.corner.sha256
 
 # committed copies of the small views, which sign-off compares with a fresh build
 update-views: views
-	for stage in frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco); do \
+	for stage in $(VIEW_LEVELS); do \
 	  mkdir -p views/$$stage && cp $(addprefix $(BUILD)/views/$$stage/$(TOP).,lef $(addsuffix .lib,$(VIEW_CORNERS)) \
 	    $(addsuffix .sdc,$(VIEW_MODES))) views/$$stage/ || exit 1; \
 	done
+
+# checks of the views as the chip takes them, on each level whose views are built
+# Each level's views are checked where make views left them. A missing file stops the check.
+.PHONY: check-views check-views-selftest check-lef check-lef-selftest check-model check-model-selftest \
+  check-abutment check-abutment-selftest
+
+VIEW_CHECK_DIR = $(BUILD)/views/checks
+level_stage = $(if $(filter frozen,$(1)),$(BUILD)/layout 7_final,$(if $(filter eco,$(1)),$(ECO_DIR) 8_eco,$(MECO_DIR) 9_meco))
+level_env = VIEWS_SOURCE=$(word 1,$(call level_stage,$(1))) VIEWS_STAGE=$(word 2,$(call level_stage,$(1)))
+level_layer_rc = $(if $(filter frozen,$(1)),$(PLATFORM_DIR)/setRC.tcl,$(ECO_KIT_DIR)/setRC.tcl)
+
+check-views: check-lef check-model check-abutment
+check-views-selftest: check-lef-selftest check-model-selftest check-abutment-selftest
+
+# each session takes four threads
+.NOTPARALLEL: check-views check-views-selftest check-lef check-model check-abutment
+
+check-lef: $(addprefix check-lef-,$(VIEW_LEVELS))
+check-model: $(addprefix check-model-,$(VIEW_LEVELS))
+check-abutment: $(addprefix check-abutment-,$(VIEW_LEVELS))
+
+# outline and pins against release 1.0's LEF, which the chip floorplan uses
+LEF_REFERENCE = views/release-1.0.lef.txt
+
+check-lef-%: FORCE
+	python3 scripts/lef_reference.py $(BUILD)/views/$*/$(TOP).lef --compare $(LEF_REFERENCE)
+
+# One pin shape moved by 0.048 um must fail, and an obstruction changed alone must pass.
+check-lef-selftest: FORCE
+	rm -rf $(VIEW_CHECK_DIR)/lef && mkdir -p $(VIEW_CHECK_DIR)/lef
+	awk '/^  PIN pt_in_data\[7\]$$/ {pin = 1} pin && /^ *RECT / && !moved {$$3 = sprintf("%.3f", $$3 + 0.048); \
+	  $$5 = sprintf("%.3f", $$5 + 0.048); moved = 1} {print}' $(BUILD)/views/frozen/$(TOP).lef > $(VIEW_CHECK_DIR)/lef/pin.lef
+	awk '/^  OBS/ {obstruction = 1} obstruction && /^ *RECT / && !moved {$$4 = "130.000"; moved = 1} {print}' \
+	  $(BUILD)/views/frozen/$(TOP).lef > $(VIEW_CHECK_DIR)/lef/obstruction.lef
+	test "$$(diff $(BUILD)/views/frozen/$(TOP).lef $(VIEW_CHECK_DIR)/lef/pin.lef | grep -c '^>')" = 1
+	test "$$(diff $(BUILD)/views/frozen/$(TOP).lef $(VIEW_CHECK_DIR)/lef/obstruction.lef | grep -c '^>')" = 1
+	if python3 scripts/lef_reference.py $(VIEW_CHECK_DIR)/lef/pin.lef --compare $(LEF_REFERENCE) \
+	  > $(VIEW_CHECK_DIR)/lef/pin.txt; then \
+	  cat $(VIEW_CHECK_DIR)/lef/pin.txt; echo "lef selftest: a moved pin passed"; exit 1; \
+	fi
+	cat $(VIEW_CHECK_DIR)/lef/pin.txt
+	grep -qx 'differs: pin [0-9]* pt_in_data\[7\]' $(VIEW_CHECK_DIR)/lef/pin.txt
+	python3 scripts/lef_reference.py $(VIEW_CHECK_DIR)/lef/obstruction.lef --compare $(LEF_REFERENCE)
+	@echo "lef selftest: the moved pin failed and the changed obstruction passed"
+
+# timing model against the flat netlist with its parasitics, port by port under the hand-off SDC
+MODEL_CORNERS = SS FF
+MODEL_TOLERANCE = 5
+# The resets are bounded by a maximum delay that ignores clock latency, which the model's arcs include.
+MODEL_SKIP = core_rst_n,fab_rst_n
+
+check-model-%: private LAYOUT_DIR = $(BUILD)/views/$*
+check-model-%: FORCE
+	for corner in $(MODEL_CORNERS); do \
+	  VIEWS_CORNER=$$corner VIEWS_SIDE=flat $(call level_env,$*) $(call run_layout,views_boundary); \
+	  mv $(LAYOUT_DIR)/views_boundary.log $(LAYOUT_DIR)/views_boundary.flat.$$corner.log; \
+	  python3 scripts/model_wrapper.py $(LAYOUT_DIR)/$(TOP).$$corner.lib --verilog $(LAYOUT_DIR)/boundary/wrapper.v \
+	    --sdc $(LAYOUT_DIR)/$(TOP).func.sdc --references $(LAYOUT_DIR)/boundary/reference.$$corner.tsv \
+	    --out-sdc $(LAYOUT_DIR)/boundary/wrapper.$$corner.sdc || exit 1; \
+	  VIEWS_CORNER=$$corner VIEWS_SIDE=model VIEWS_MODEL=$(LAYOUT_DIR)/$(TOP).$$corner.lib $(call level_env,$*) \
+	    $(call run_layout,views_boundary); \
+	  mv $(LAYOUT_DIR)/views_boundary.log $(LAYOUT_DIR)/views_boundary.model.$$corner.log; \
+	done
+	status=0; for corner in $(MODEL_CORNERS); do \
+	  python3 scripts/compare_boundary.py $(LAYOUT_DIR)/boundary/flat.$$corner.tsv $(LAYOUT_DIR)/boundary/model.$$corner.tsv \
+	    --references $(LAYOUT_DIR)/boundary/reference.$$corner.tsv --tolerance $(MODEL_TOLERANCE) --skip $(MODEL_SKIP) \
+	    --label "$* $$corner" || status=1; \
+	done; exit $$status
+
+# The frozen model's setup arc at pt_in_data[9] is made 20 ps longer at SS, and that port must fail.
+check-model-selftest: private LAYOUT_DIR = $(VIEW_CHECK_DIR)/model
+check-model-selftest: FORCE
+	rm -rf $(LAYOUT_DIR) && mkdir -p $(LAYOUT_DIR)
+	cp $(BUILD)/views/frozen/$(TOP).func.sdc $(BUILD)/views/frozen/boundary/flat.SS.tsv \
+	  $(BUILD)/views/frozen/boundary/reference.SS.tsv $(BUILD)/views/frozen/boundary/wrapper.v \
+	  $(BUILD)/views/frozen/boundary/wrapper.SS.sdc $(LAYOUT_DIR)/
+	python3 scripts/shift_arc.py $(BUILD)/views/frozen/$(TOP).SS.lib --pin 'pt_in_data[9]' --timing-type setup_rising \
+	  --shift 20 --out $(LAYOUT_DIR)/$(TOP).SS.lib
+	VIEWS_CORNER=SS VIEWS_SIDE=model VIEWS_MODEL=$(LAYOUT_DIR)/$(TOP).SS.lib VIEWS_CHECK_DIR=$(LAYOUT_DIR) \
+	  $(call level_env,frozen) $(call run_layout,views_boundary)
+	if python3 scripts/compare_boundary.py $(LAYOUT_DIR)/flat.SS.tsv $(LAYOUT_DIR)/model.SS.tsv \
+	  --references $(LAYOUT_DIR)/reference.SS.tsv --tolerance $(MODEL_TOLERANCE) --skip $(MODEL_SKIP) \
+	  --label "moved arc" > $(LAYOUT_DIR)/compare.txt; then \
+	  cat $(LAYOUT_DIR)/compare.txt; echo "model selftest: a moved arc passed"; exit 1; \
+	fi
+	cat $(LAYOUT_DIR)/compare.txt
+	test "$$(grep -c 'outside' $(LAYOUT_DIR)/compare.txt)" = 1
+	grep -q '^moved arc: pt_in_data\[9\] setup' $(LAYOUT_DIR)/compare.txt
+	@echo "model selftest: the moved arc failed alone"
+
+# two copies abutted east-west, the west one's pass-through outputs into the east one's inputs
+PASS_THROUGH_BITS = 257
+
+check-abutment-%: private LAYOUT_DIR = $(BUILD)/views/$*
+check-abutment-%: FORCE
+	for corner in SS FF; do \
+	  VIEWS_CORNER=$$corner VIEWS_MODEL=$(LAYOUT_DIR)/$(TOP).$$corner.lib VIEWS_LEF=$(LAYOUT_DIR)/$(TOP).lef \
+	    VIEWS_LAYER_RC=$(call level_layer_rc,$*) $(call level_env,$*) $(call run_layout,views_abutted); \
+	  mv $(LAYOUT_DIR)/views_abutted.log $(LAYOUT_DIR)/views_abutted.$$corner.log; \
+	done
+	python3 scripts/check_abutment.py --setup $(LAYOUT_DIR)/abutted/SS.tsv --hold $(LAYOUT_DIR)/abutted/FF.tsv \
+	  --paths $(PASS_THROUGH_BITS) --label $*
+
+# The frozen model's clock-to-output at pt_out_data[5] is made 150 ps shorter at FF, and that bit's hold
+# (about 100 ps) must fail.
+check-abutment-selftest: private LAYOUT_DIR = $(VIEW_CHECK_DIR)/abutment
+check-abutment-selftest: FORCE
+	rm -rf $(LAYOUT_DIR) && mkdir -p $(LAYOUT_DIR)
+	cp $(BUILD)/views/frozen/$(TOP).func.sdc $(LAYOUT_DIR)/
+	python3 scripts/shift_arc.py $(BUILD)/views/frozen/$(TOP).FF.lib --pin 'pt_out_data[5]' --timing-type rising_edge \
+	  --shift -150 --out $(LAYOUT_DIR)/$(TOP).FF.lib
+	VIEWS_CORNER=FF VIEWS_MODEL=$(LAYOUT_DIR)/$(TOP).FF.lib VIEWS_LEF=$(BUILD)/views/frozen/$(TOP).lef \
+	  VIEWS_LAYER_RC=$(call level_layer_rc,frozen) VIEWS_CHECK_DIR=$(LAYOUT_DIR) $(call level_env,frozen) \
+	  $(call run_layout,views_abutted)
+	if python3 scripts/check_abutment.py --setup $(BUILD)/views/frozen/abutted/SS.tsv --hold $(LAYOUT_DIR)/FF.tsv \
+	  --paths $(PASS_THROUGH_BITS) --label "short output" > $(LAYOUT_DIR)/check.txt; then \
+	  cat $(LAYOUT_DIR)/check.txt; echo "abutment selftest: a short clock-to-output passed"; exit 1; \
+	fi
+	cat $(LAYOUT_DIR)/check.txt
+	grep -q '^short output: hold u_east/pt_in_data\[5\]: -' $(LAYOUT_DIR)/check.txt
+	@echo "abutment selftest: the short clock-to-output failed hold"
