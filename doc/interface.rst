@@ -300,11 +300,42 @@ score ``b`` is merged into the running value ``a``::
         i = w[9:5],  r = w[4:0]
         t0 = T[i]
         t1 = T[i+1] if i < 31 else 0
-        c = t0 + floor((t1 - t0) * r / 32)
+        c = t0 + floor(((t1 - t0) * r + R) / 32)
     a = min(h + c, 32767)
 
 ``T`` is the set's correction table and ``IS`` its index shift. The result
-after component ``M-1`` is the state's score for that frame.
+after component ``M-1`` is the state's score for that frame. The division
+rounds toward minus infinity, also where ``t1 - t0`` is negative.
+
+The rounding term ``R`` depends on the level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - level
+     - ``R``
+     - interpolated correction
+   * - ``gmm_slice``
+     - 0
+     - rounded down (release 1.0 and the release 1.1 base)
+   * - ``gmm_slice_eco``
+     - 0
+     - rounded down, as the base (kit update)
+   * - ``gmm_slice_meco``
+     - 16
+     - rounded to nearest, half up (metal-only ECO of release 1.1)
+
+Rounded down, the interpolated correction is never above its exact value, so
+each merge is about half a score unit low on average and a state of 32
+mixtures, which takes 31 merges, collects that error 31 times. Rounding to
+nearest removes the bias. Only ``c`` changes, and the limit at 32767 is the
+same at every level, so a merge whose rounded-down result already reaches
+32767 gives 32767 under both rules.
+
+The reference model and the cases under ``tests/cases/`` take ``R`` as 0.
+The metal-only ECO's RTL, model and cases are a patched copy of them, which
+``make meco-sources`` builds.
 
 Flow control and order
 ----------------------
