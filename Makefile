@@ -263,6 +263,29 @@ eco-check-selftest: $(ECO_DIR)/8_eco.gds
 eco-signoff: eco-check
 	signoff run signoff/$(TOP)_eco.toml -j 8 --out $(BUILD)/signoff/$(TOP)_eco
 
+# revised sources of the metal-only ECO
+# rtl/, model/ and tests/cases/ keep the base's function. A copy is patched, and its cases are
+# generated again from the revised model.
+.PHONY: meco-sources
+
+MECO_DIR = $(BUILD)/meco
+MECO_SOURCES = $(MECO_DIR)/src
+MECO_PATCH = eco/rounded_interpolation.patch
+MECO_DESIGN = $(MECO_DIR)/design.json
+
+meco-sources: $(MECO_DESIGN)
+
+$(MECO_DIR)/sources.sha256: FORCE
+	$(call stamp,$(sort $(shell find rtl sim model tb -type f -not -path '*/__pycache__/*')) \
+	  $(MECO_PATCH) design.json scripts/revised_design.py,)
+
+$(MECO_DESIGN): $(MECO_DIR)/sources.sha256
+	rm -rf $(MECO_SOURCES) && mkdir -p $(MECO_SOURCES)
+	cp -r rtl sim model tb $(MECO_SOURCES)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MECO_SOURCES) < $(MECO_PATCH)
+	python3 $(MECO_SOURCES)/model/gen_cases.py --out $(MECO_SOURCES)/tests/cases > $(MECO_DIR)/cases.log
+	python3 scripts/revised_design.py design.json $(MECO_SOURCES) --out $@
+
 # scan shift and four-state reset simulation
 # The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
 SCAN_DIR = $(BUILD)/scan_sim
