@@ -88,9 +88,12 @@ EARLY_INPUT = $(PLACED_DEF)
 early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),$(LAYOUT_DIR)/4_place.odb,$(EARLY_INPUT))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(EARLY_DIR)
 
-# continuous integration: sources and bench, the flow through placement, equivalence and constraints
+# continuous integration: sources and bench of the base and of the revised function, the flow through
+# placement, equivalence and constraints
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP).ci
+	$(MAKE) meco-sources
+	signoff run signoff/$(TOP)_meco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP)_meco.ci
 	$(MAKE) synth
 	$(MAKE) place check-floorplan
 	$(MAKE) equiv-synth equiv-placed
