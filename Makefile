@@ -88,9 +88,12 @@ EARLY_INPUT = $(PLACED_DEF)
 early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),$(LAYOUT_DIR)/4_place.odb,$(EARLY_INPUT))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(EARLY_DIR)
 
-# continuous integration: sources and bench, the flow through placement, equivalence and constraints
+# continuous integration: sources and bench of the base and of the revised function, the flow through
+# placement, equivalence and constraints
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP).ci
+	$(MAKE) meco-sources
+	signoff run signoff/$(TOP)_meco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP)_meco.ci
 	$(MAKE) synth
 	$(MAKE) place check-floorplan
 	$(MAKE) equiv-synth equiv-placed
@@ -262,6 +265,29 @@ eco-check-selftest: $(ECO_DIR)/8_eco.gds
 
 eco-signoff: eco-check
 	signoff run signoff/$(TOP)_eco.toml -j 8 --out $(BUILD)/signoff/$(TOP)_eco
+
+# revised sources of the metal-only ECO
+# rtl/, model/ and tests/cases/ keep the base's function. A copy is patched, and its cases are
+# generated again from the revised model.
+.PHONY: meco-sources
+
+MECO_DIR = $(BUILD)/meco
+MECO_SOURCES = $(MECO_DIR)/src
+MECO_PATCH = eco/rounded_interpolation.patch
+MECO_DESIGN = $(MECO_DIR)/design.json
+
+meco-sources: $(MECO_DESIGN)
+
+$(MECO_DIR)/sources.sha256: FORCE
+	$(call stamp,$(sort $(shell find rtl sim model tb -type f -not -path '*/__pycache__/*')) \
+	  $(MECO_PATCH) design.json scripts/revised_design.py,)
+
+$(MECO_DESIGN): $(MECO_DIR)/sources.sha256
+	rm -rf $(MECO_SOURCES) && mkdir -p $(MECO_SOURCES)
+	cp -r rtl sim model tb $(MECO_SOURCES)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MECO_SOURCES) < $(MECO_PATCH)
+	python3 $(MECO_SOURCES)/model/gen_cases.py --out $(MECO_SOURCES)/tests/cases > $(MECO_DIR)/cases.log
+	python3 scripts/revised_design.py design.json $(MECO_SOURCES) --out $@
 
 # scan shift and four-state reset simulation
 # The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
