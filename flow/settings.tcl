@@ -96,6 +96,7 @@ set bank_units {
 set score_pattern u_score_buffer.*
 set loader_pattern u_loader.*
 set passthrough_pattern u_passthrough.*
+set spare_pattern spare_*
 
 # pins, as shares of the core width on the north and south edges
 set pin_layer_vertical M5
