@@ -263,6 +263,46 @@ eco-check-selftest: $(ECO_DIR)/8_eco.gds
 eco-signoff: eco-check
 	signoff run signoff/$(TOP)_eco.toml -j 8 --out $(BUILD)/signoff/$(TOP)_eco
 
+# metal-only ECO of the revised function on the kit-update ECO's routed database
+# Its start is copied into the stage's folder and stays as it is. The revised sources are a patched copy
+# in $(MECO_SOURCES), and their synthesis is the netlist that sign-off proves the ECO against.
+.PHONY: meco meco-picture meco-synth
+
+MECO_DIR = $(BUILD)/meco
+MECO_START ?= $(ECO_DIR)/8_eco
+MECO_SOURCES = $(MECO_DIR)/src
+MECO_SYNTH_DIR = $(MECO_DIR)/synth
+MECO_RTL_FILES = $(MECO_SOURCES)/rtl/gmm_pkg.sv \
+  $(filter-out $(MECO_SOURCES)/rtl/gmm_pkg.sv,$(sort $(wildcard $(MECO_SOURCES)/rtl/*.sv)))
+
+meco: $(MECO_DIR)/9_meco.gds
+meco-picture: $(MECO_DIR)/9_meco.png
+meco-synth: $(MECO_SYNTH_DIR)/$(TOP).v
+
+$(MECO_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(MECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VT) $(tool_versions))
+
+$(MECO_SYNTH_DIR)/$(TOP).v: $(MECO_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(MECO_SYNTH_DIR),$(FUNC_SDC),$(MECO_RTL_FILES))
+
+$(MECO_DIR)/9_meco.sha256: $(MECO_START).gds FORCE
+	$(call stamp,$(MECO_START).odb $(MECO_START).def $(MECO_START).v $(ECO_KIT_DIR)/* $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(ROUTE_SCRIPTS) flow/meco.tcl flow/meco_typical.tcl flow/merge_gds.py,$(layout_versions) $(shell klayout -v))
+
+$(MECO_DIR)/9_meco.gds: private LAYOUT_DIR = $(MECO_DIR)
+$(MECO_DIR)/9_meco.gds: $(MECO_DIR)/9_meco.sha256
+	for kind in odb def v; do \
+	  cmp -s $(MECO_START).$$kind $(MECO_DIR)/start.$$kind || cp $(MECO_START).$$kind $(MECO_DIR)/start.$$kind || exit 1; \
+	done
+	KIT_DIR=$(ECO_KIT_DIR) $(call run_layout,meco)
+	KIT_DIR=$(ECO_KIT_DIR) $(call run_layout,meco_typical)
+	cat $(MECO_DIR)/9_meco.rpt $(MECO_DIR)/9_meco.typical.rpt
+
+$(MECO_DIR)/9_meco.png: $(MECO_DIR)/9_meco.gds
+	STAGE=9_meco ROUTED=1 BUILD_DIR=$(MECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(MECO_DIR)/picture.log 2>&1 || { tail -20 $(MECO_DIR)/picture.log; exit 1; }
+	convert $@ -resize 800x -colors 32 $@
+
 # scan shift and four-state reset simulation
 # The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
 SCAN_DIR = $(BUILD)/scan_sim
