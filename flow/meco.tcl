@@ -244,10 +244,15 @@ dict for {merger patch} $patches {
   set gate [dict get $patch gate]
   set spare [dict get $patch spare]
   $spare setDoNotTouch 0
+  # tie nets are dont_touch too, and stay so for the spares left on them
   foreach iterm [input_iterms $spare] {
-    touch [$iterm getNet]
-    if {[$iterm getNet] ne "NULL"} {
+    set tie [$iterm getNet]
+    touch $tie
+    if {$tie ne "NULL"} {
+      set held [$tie isDoNotTouch]
+      $tie setDoNotTouch 0
       $iterm disconnect
+      $tie setDoNotTouch $held
     }
   }
   foreach iterm [input_iterms $gate] {
