@@ -59,7 +59,6 @@ foreach inst [$block getInsts] {
       error "meco: [inst_name $inst] has no QN net"
     }
     dict set mergers $merger $row [$qn getNet]
-    dict set mergers $merger ${row}_flop $inst
   }
 }
 if {[dict size $mergers] != 4} {
