@@ -285,12 +285,24 @@ changes that its record gives.
      - 0
      - 52,852 (ECO 52,889)
      - 9,125.4 (ECO 9,122.1)
+   * - meco-1
+     - 5eeb7d8, metal-only ECO on the kit-update ECO of the base with spares
+     - 4
+     - metal-only ECO; frozen, placement, routing, slack and electrical: PASS
+     - +54.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 54,475
+     - 9,282.8
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
 ``three_frame_signoff.rst``, ``rtl_freeze.rst``, ``hold_repair.rst``
 (``route-f4-1`` to ``route-f4-5``), ``four_frame_signoff.rst``
-(``signoff-f4-1`` and ``signoff-f4-2``), ``eco.rst`` (``eco-f4-1``).
+(``signoff-f4-1`` and ``signoff-f4-2``), ``eco.rst`` (``eco-f4-1``),
+``meco.rst`` (``meco-1``).
 ``signoff.csv`` holds the figures of ``signoff-f4-2`` and of ``eco-f4-1``,
 which the record check compares later runs with. Trials ``route-f4-4c`` and
 ``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
