@@ -88,6 +88,15 @@ EARLY_INPUT = $(PLACED_DEF)
 early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),$(LAYOUT_DIR)/4_place.odb,$(EARLY_INPUT))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(EARLY_DIR)
 
+# The ECO levels place nothing of their own in CI, so each is held on its synthesized netlist: the base's
+# for the kit update, the revised sources' for the metal-only ECO.
+.PHONY: early-eco early-meco
+early-eco: $(SYNTH_NETLIST)
+	signoff run signoff/$(TOP)_eco.toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/$(TOP)_eco.early
+
+early-meco: meco-synth
+	signoff run signoff/$(TOP)_meco.toml --early $(MECO_SYNTH_DIR)/$(TOP).v --out $(BUILD)/signoff/$(TOP)_meco.early
+
 # continuous integration: sources and bench of the base and of the revised function, the flow through
 # placement, equivalence and constraints
 ci:
@@ -97,7 +106,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) place check-floorplan
 	$(MAKE) equiv-synth equiv-placed
-	$(MAKE) early
+	$(MAKE) early early-eco early-meco
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
