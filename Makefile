@@ -129,7 +129,7 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha256
 
 # global placement, scan stitching and detailed placement run in one session
 $(LAYOUT_DIR)/4_place.sha256: $(LAYOUT_DIR)/2_pdn.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(layout_versions))
 
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha256
 	$(call run_layout,place)

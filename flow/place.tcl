@@ -11,6 +11,8 @@ set_wire_rc -clock -layer M5
 global_placement -timing_driven -density $place_density
 write_stage 3_place_global
 
+source [file dirname [info script]]/spares.tcl
+
 # check_placement counts the taps under a partial blockage as faults, so the strip's
 # blockage goes once global placement has spread the cells
 foreach blockage [$block getBlockages] {
@@ -76,12 +78,15 @@ foreach inst [$block getInsts] {
       || [string match TAPCELL* [$master getName]]} {
     continue
   }
+  if {[string match $spare_pattern [inst_name $inst]]} {
+    continue
+  }
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
 }
-puts [format "place: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+puts [format "place: %d cells besides the spares, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 report_design_area
 
 # congestion, one global route on the placed design

@@ -125,6 +125,21 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# spare cells
+# Every spare cell and net is named by this pattern, which scan stitching, the scan checks and the cell
+# counts leave out.
+set spare_pattern spare_*
+set spare_pitch 20.0
+set spare_suffix _ASAP7_75t_L
+set spare_gates {INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x2 XNOR2x2}
+set spare_flop SDFHx1
+set spare_tie_high TIEHIx1
+set spare_tie_low TIELOx1
+# Inputs rest at their non-controlling value, high into an AND and low into an OR, so that an ECO can use
+# a spare with fewer inputs than it has. The pins listed are tied high, all others low.
+set spare_high_pins {NAND2x1 {A B} AND2x2 {A B} AOI21x1 {A1 A2} AOI22x1 {A1 A2 B1 B2} OAI21x1 {B}}
+set spare_island_width 2.2
+
 # scan
 set scan_chains 8
 set scan_balance 0.10
