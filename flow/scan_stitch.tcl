@@ -67,8 +67,12 @@ proc centre {inst} {
 }
 
 # scan cells by domain; a synchronizer's two stages travel as one item, first stage first
+# Spare flops have their clock and scan pins tied and join no chain.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match $spare_pattern [inst_name $inst]]} {
+    continue
+  }
   if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
     lappend flops $inst
   }
