@@ -66,13 +66,21 @@ proc corner_slack {corner side} {
   return [list [sta::time_sta_ui [[lindex $worst 0] slack]] $total [llength $ends]]
 }
 
+# spares are counted apart, so that the cell figures compare with a layout without them
 proc cell_counts {} {
   set cells 0
   set slvt 0
   set area 0.0
+  set spares 0
+  set spare_area 0.0
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[string match $::spare_pattern [inst_name $inst]]} {
+      incr spares
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      continue
+    }
     if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
       continue
     }
@@ -82,7 +90,7 @@ proc cell_counts {} {
       incr slvt
     }
   }
-  return [list $cells $area [expr {100.0 * $slvt / $cells}]]
+  return [list $cells $area [expr {100.0 * $slvt / $cells}] $spares $spare_area]
 }
 
 # one line per stage for the table of runs
@@ -90,9 +98,10 @@ proc write_summary {stage overflow drc} {
   lassign [corner_slack slow max] wns tns failing
   lassign [corner_slack fast min] hold_wns hold_tns hold_failing
   set shift_hold [tcl::mathfunc::min [lindex [corner_slack shift_slow min] 0] [lindex [corner_slack shift_fast min] 0]]
-  lassign [cell_counts] cells area slvt
+  lassign [cell_counts] cells area slvt spares spare_area
   set line [format "%s: setup WNS %.1f ps, TNS %.1f ps (SS); hold WNS %.1f ps (FF), %.1f ps in shift; overflow %s;\
-    DRC %s; %d cells, %.1f um2, SLVT %.1f%%" $stage $wns $tns $hold_wns $shift_hold $overflow $drc $cells $area $slvt]
+    DRC %s; %d cells, %.1f um2, SLVT %.1f%%; %d spares, %.1f um2" $stage $wns $tns $hold_wns $shift_hold $overflow $drc \
+    $cells $area $slvt $spares $spare_area]
   puts $line
   set file [open $::build_dir/$stage.summary w]
   puts $file $line
