@@ -147,6 +147,30 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/4_place.def --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	  --settings flow/settings.tcl --lef $(LAYOUT_LEF)
 
+# A spare flop renamed out of the spare pattern is a scan flop on no chain: the chain count must fail it,
+# and scan stitching must stop on it, since its clock is tied.
+.PHONY: check-floorplan-selftest scan-stitch-selftest
+FLOORPLAN_BAD_DIR = $(BUILD)/check_floorplan
+STITCH_BAD_DIR = $(BUILD)/scan_stitch_selftest
+
+check-floorplan-selftest: $(LAYOUT_DIR)/4_place.odb
+	rm -rf $(FLOORPLAN_BAD_DIR) && mkdir -p $(FLOORPLAN_BAD_DIR)
+	python3 scripts/unspare.py $(LAYOUT_DIR)/4_place.def $(FLOORPLAN_BAD_DIR)/unchained.def
+	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD_DIR)/unchained.def --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+	  --settings flow/settings.tcl --lef $(LAYOUT_LEF) > $(FLOORPLAN_BAD_DIR)/unchained.txt; then \
+	  cat $(FLOORPLAN_BAD_DIR)/unchained.txt; echo "unchained: the check passed a flop on no chain"; exit 1; \
+	fi
+	grep -v '^PASS' $(FLOORPLAN_BAD_DIR)/unchained.txt
+	grep -q '^FAIL scan.chains: 1 scan flops in no chain, such as unchained_' $(FLOORPLAN_BAD_DIR)/unchained.txt
+	@echo "floorplan selftest: the unchained flop failed the chain count"
+
+scan-stitch-selftest: private LAYOUT_DIR = $(STITCH_BAD_DIR)
+scan-stitch-selftest: $(BUILD)/layout/4_place.odb
+	rm -rf $(STITCH_BAD_DIR) && mkdir -p $(STITCH_BAD_DIR)
+	cp $(BUILD)/layout/3_place_global.odb $(STITCH_BAD_DIR)/
+	$(call run_layout,scan_stitch_selftest)
+	grep '^scan stitch selftest' $(STITCH_BAD_DIR)/scan_stitch_selftest.log
+
 # clock trees, routing and the final layout
 # Each stage also leaves a one-line summary (N_stage.summary) for the table of runs.
 .PHONY: cts route repair final routed-picture
@@ -318,6 +342,15 @@ scan-sim-selftest: scan-netlist-present scan-models
 	  grep -v ' 0 errors' $(SCAN_DIR)/selftest/$$case.shift | sed "s/^/$$case: /"; \
 	  grep -qx 'SCAN FAIL' $(SCAN_DIR)/selftest/$$case.shift || exit 1; \
 	done
+	mkdir -p $(SCAN_DIR)/selftest/trace
+	python3 scripts/unspare.py $(SCAN_NETLIST) $(SCAN_DIR)/selftest/trace/unchained.v
+	if python3 scripts/scan_chains.py $(SCAN_DIR)/selftest/trace/unchained.v --models $(SCAN_MODELS) \
+	  > $(SCAN_DIR)/selftest/trace/unchained.trace; then \
+	  cat $(SCAN_DIR)/selftest/trace/unchained.trace; echo "unchained: the trace passed a flop on no chain"; exit 1; \
+	fi
+	grep -E '^(error|SCAN)' $(SCAN_DIR)/selftest/trace/unchained.trace | sed "s/^/unchained: /"
+	grep -q '^error: 1 scan flops are on no chain, such as unchained_' $(SCAN_DIR)/selftest/trace/unchained.trace
+	grep -qx 'SCAN TRACE FAIL' $(SCAN_DIR)/selftest/trace/unchained.trace
 	@echo "scan selftest: every broken netlist failed"
 
 reset-sim:

@@ -5,14 +5,14 @@ import argparse
 import fnmatch
 import os
 import re
-import subprocess
 import sys
-import tempfile
+
+from flow_settings import read_settings
 
 SETTINGS = [
     "utilization", "aspect_ratio", "core_margin", "macro_halo", "strip_height",
     "frame_channel", "bank_units", "score_pattern", "passthrough_pattern",
-    "sync_first_pattern", "scan_chains", "scan_balance", "signal_layers", "clock_layers",
+    "sync_first_pattern", "spare_pattern", "scan_chains", "scan_balance", "signal_layers", "clock_layers",
 ]
 
 PIN_SIDES = [
@@ -28,31 +28,6 @@ SUPPLY_LAYERS = ["M8", "M9"]
 
 def plain(name):
     return name.replace("\\", "")
-
-
-def read_settings(path):
-    """Source the settings in tclsh, with the tool commands stubbed, and list each value."""
-    script = (
-        "proc set_thread_count {args} {}\n"
-        f"source {{{path}}}\n"
-        f"foreach name {{{' '.join(SETTINGS)}}} {{\n"
-        "  foreach element [set $name] { puts \"$name\\t$element\" }\n"
-        "}\n"
-    )
-    with tempfile.TemporaryDirectory() as build:
-        env = dict(os.environ, BUILD_DIR=build)
-        env.setdefault("FLOW_HOME", "/nonexistent")
-        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env)
-    if result.returncode != 0:
-        raise SystemExit(f"FAIL settings: tclsh could not read {path}: {result.stderr.strip()}")
-    values = {}
-    for line in result.stdout.splitlines():
-        name, _, element = line.partition("\t")
-        values.setdefault(name, []).append(element)
-    missing = [name for name in SETTINGS if name not in values]
-    if missing:
-        raise SystemExit(f"FAIL settings: {', '.join(missing)} not set in {path}")
-    return values
 
 
 def read_lefs(paths):
@@ -231,7 +206,7 @@ def main():
         if not os.path.isfile(path):
             raise SystemExit(f"FAIL input: {path} does not exist")
 
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings, SETTINGS)
     number = lambda name: float(settings[name][0])
     masters = read_lefs(args.lef)
     placed = read_def(args.placed, ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"))
@@ -476,7 +451,10 @@ def check_chains(design, masters, settings, result):
                 found.extend(follow(pins_of.get((instance, "Y")), seen))
         return found
 
-    scan_flops = {n for n, c in components.items() if "SI" in masters[c["master"]]["pins"]}
+    # spare flops are tied off and belong to no chain
+    spare = settings["spare_pattern"][0]
+    scan_flops = {n for n, c in components.items()
+                  if "SI" in masters[c["master"]]["pins"] and not fnmatch.fnmatchcase(plain(n), spare)}
     first_pattern = settings["sync_first_pattern"][0]
     chains = []
     faults = []

@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+from flow_settings import spare_pattern
 from scan_chains import Netlist, trace
 
 
@@ -37,10 +38,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("out_dir")
     parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, for the spare pattern")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, args.models)
-    chains, problems = trace(netlist)
+    chains, problems = trace(netlist, spare_pattern(args.settings))
     if problems:
         raise SystemExit("scan break: the netlist is broken already: " + problems[0])
     copies = {}
@@ -62,8 +64,16 @@ def main():
     victim = order[3][len(order[3]) // 3]
     copies["open"] = (set_pin(text, victim, "SI", ""), f"SI of {victim} left open")
 
-    # the lockup latch of a chain that changes domain replaced by a buffer
-    latches = [latch for chain in chains for latch in chain["latches"]]
+    # the lockup latch where a chain changes domain replaced by a buffer
+    # Latches between clock-gate groups of one domain are not judged by the trace, so the one taken out
+    # must be followed by a flop of another clock.
+    def crosses(latch):
+        root = netlist.clock_root(netlist.pins[latch].get("CLK"))
+        loads = netlist.scan_loads(netlist.pins[latch].get("Q"), False, {})
+        return any(kind == "flop" and netlist.clock_root(netlist.pins[name].get("CLK")) != root
+                   for kind, name, _inverted in loads)
+
+    latches = [latch for chain in chains if len(chain["domains"]) > 1 for latch in chain["latches"] if crosses(latch)]
     if latches:
         latch = latches[0]
         start, end = statement(text, latch)

@@ -2,8 +2,13 @@
 """Trace the scan chains of a stitched netlist from each scan_in port to its scan_out port."""
 
 import argparse
+import fnmatch
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import spare_pattern  # noqa: E402
 
 TOP = "gmm_slice"
 CHAINS = 8
@@ -176,8 +181,10 @@ class Netlist:
         return None
 
 
-def trace(netlist, chains=CHAINS):
-    """Each chain's flops, lockup latches and inversion parity; problems as a list of messages."""
+def trace(netlist, spare, chains=CHAINS):
+    """Each chain's flops, lockup latches and inversion parity; problems as a list of messages.
+
+    Flops named by the spare pattern are tied off and may be on no chain."""
     outputs = {f"scan_out[{index}]": netlist.find(f"scan_out[{index}]") for index in range(chains)}
     results = []
     problems = []
@@ -230,7 +237,8 @@ def trace(netlist, chains=CHAINS):
             problems.append(f"chain {index}: ends at {end}")
         results.append({"index": index, "flops": flops, "latches": latches, "parity": int(inverted),
                         "domains": domains})
-    orphans = [name for name in netlist.cells if netlist.kind(name) == "scan flop" and name not in visited]
+    orphans = [name for name in netlist.cells if netlist.kind(name) == "scan flop" and name not in visited
+               and not fnmatch.fnmatchcase(name, spare)]
     if orphans:
         problems.append(f"{len(orphans)} scan flops are on no chain, such as {orphans[0]}")
     return results, problems
@@ -242,16 +250,19 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell models, for pin directions")
     parser.add_argument("--plusargs", help="write the expected length and parity of each chain here")
     parser.add_argument("--top", default=TOP)
+    parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, for the spare pattern")
     args = parser.parse_args()
 
+    spare = spare_pattern(args.settings)
     netlist = Netlist(args.netlist, args.models, args.top)
-    results, problems = trace(netlist)
+    results, problems = trace(netlist, spare)
     print(f"{'chain':>5} {'length':>6} {'parity':>6} {'latches':>7}  domains")
     for chain in results:
         print(f"{chain['index']:>5} {len(chain['flops']):>6} {chain['parity']:>6} {len(chain['latches']):>7}  "
               f"{' then '.join(map(str, chain['domains']))}")
-    scan_flops = sum(1 for name in netlist.cells if netlist.kind(name) == "scan flop")
-    print(f"{scan_flops} scan flops, {sum(len(chain['flops']) for chain in results)} on chains")
+    spares = sum(1 for name in netlist.cells if netlist.kind(name) == "scan flop" and fnmatch.fnmatchcase(name, spare))
+    scan_flops = sum(1 for name in netlist.cells if netlist.kind(name) == "scan flop") - spares
+    print(f"{scan_flops} scan flops, {sum(len(chain['flops']) for chain in results)} on chains; {spares} spare flops")
 
     if args.plusargs:
         with open(args.plusargs, "w") as handle:
