@@ -413,6 +413,14 @@ check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
 	  --def $(LAYOUT_DIR)/7_final.def $(IMPLEMENTATION_ARGS)
 	! python3 scripts/check_implementation.py $(LAYOUT_DIR)/7_final.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
 	  --def $(IMPLEMENTATION_BAD_DIR)/crowded.def $(IMPLEMENTATION_ARGS)
+	for case in spare_used no_spares; do \
+	  if python3 scripts/check_implementation.py $(IMPLEMENTATION_BAD_DIR)/$$case.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
+	    --def $(LAYOUT_DIR)/7_final.def $(IMPLEMENTATION_ARGS) > $(IMPLEMENTATION_BAD_DIR)/$$case.txt; then \
+	    cat $(IMPLEMENTATION_BAD_DIR)/$$case.txt; echo "$$case: the check passed"; exit 1; \
+	  fi; \
+	  grep -A1 '^FAIL spares' $(IMPLEMENTATION_BAD_DIR)/$$case.txt | sed "s/^/$$case: /"; \
+	  grep -q '^FAIL spares' $(IMPLEMENTATION_BAD_DIR)/$$case.txt || exit 1; \
+	done
 
 # hand-off views
 # Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.

@@ -2,8 +2,13 @@
 """Write broken copies of the routed netlist and clock report, which check_implementation.py must fail."""
 
 import argparse
+import fnmatch
 import os
 import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import read_settings  # noqa: E402
 
 
 def swap_data_pins(text, first, second):
@@ -41,13 +46,41 @@ def crowd_loader_gap(layout):
     return re.sub(r"(- \\?u_lane_array\S* \S+ \+ PLACED )\( \d+ \d+ \)", move, layout)
 
 
+def spare_statements(text, pattern):
+    """Start of each spare instance's statement, with its cell and name."""
+    for match in re.finditer(r"(?m)^\s*(\w+)\s+([\w$]+)\s*\(", text):
+        if fnmatch.fnmatchcase(match.group(2), pattern):
+            yield match
+
+
+def use_spare(text, pattern, tie_cells):
+    """Connect the output of the first spare gate to a net, as an ECO would."""
+    for match in spare_statements(text, pattern):
+        if not match.group(1).startswith(tie_cells):
+            return text[:match.end()] + ".Y(eco_spare_net),\n    " + text[match.end():]
+    raise SystemExit("no spare gate found")
+
+
+def rename_spares(text, pattern):
+    """Every spare renamed out of the pattern."""
+    names = {match.group(2) for match in spare_statements(text, pattern)}
+    if not names:
+        raise SystemExit("no spare found")
+    return re.sub(r"(?<![\w$])([\w$]+)(?![\w$])",
+                  lambda match: "island" + match.group(1) if match.group(1) in names else match.group(1), text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("clocks")
     parser.add_argument("out")
     parser.add_argument("--layout", help="the routed layout (DEF), for a crowded loader gap")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, for the spares")
     arguments = parser.parse_args()
+    settings = read_settings(arguments.settings, ["spare_pattern", "spare_tie_high", "spare_tie_low"])
+    pattern = settings["spare_pattern"][0]
+    tie_cells = (settings["spare_tie_high"][0], settings["spare_tie_low"][0])
     os.makedirs(arguments.out, exist_ok=True)
     with open(arguments.netlist) as handle:
         netlist = handle.read()
@@ -56,6 +89,11 @@ def main():
 
     with open(os.path.join(arguments.out, "slvt.v"), "w") as handle:
         handle.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", netlist))
+    # a spare gate's output in use, and a netlist with no cell named as a spare
+    with open(os.path.join(arguments.out, "spare_used.v"), "w") as handle:
+        handle.write(use_spare(netlist, pattern, tie_cells))
+    with open(os.path.join(arguments.out, "no_spares.v"), "w") as handle:
+        handle.write(rename_spares(netlist, pattern))
     with open(os.path.join(arguments.out, "crossed.v"), "w") as handle:
         handle.write(swap_data_pins(netlist, "u_passthrough.out_data[5]", "u_passthrough.out_data[6]"))
     # cells moved into the loader gap, between the two inner bank-pair units

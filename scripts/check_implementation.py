@@ -9,6 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import Netlist  # noqa: E402
 from check_floorplan import read_def, read_lefs  # noqa: E402
+from check_spares import spare_faults, spare_settings  # noqa: E402
+from flow_settings import read_settings  # noqa: E402
 
 SLVT_LIMIT_PCT = 25.0
 PORT_SPREAD_LIMIT_PS = 30.0
@@ -132,23 +134,22 @@ def check_clocks(path):
     report("clocks.count", found == 4, f"{found} clock and corner lines (4 expected)")
 
 
-def check_loader_gap(def_path, lef_paths):
-    """Cell density in the gap between the two inner bank-pair units, where the loader sits."""
-    masters = read_lefs(lef_paths)
-    design = read_def(def_path, ("COMPONENTS",))
-    unknown = {component["master"] for component in design["components"].values()} - set(masters)
-    if unknown:
-        report("loader_gap", False, f"no LEF for {', '.join(sorted(unknown))}")
-        return
+def box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
 
-    def box(component):
-        width, height = masters[component["master"]]["size"]
-        return component["x"], component["y"], component["x"] + width, component["y"] + height
 
-    banks = sorted((box(component) for component in design["components"].values()
+def bank_row(design, masters):
+    """The eight banks on the south edge, west to east."""
+    banks = sorted((box(component, masters) for component in design["components"].values()
                     if component["master"] == "fakeram_256x64" and component["y"] is not None),
                    key=lambda bank: bank[1])[:8]
-    banks.sort()
+    return sorted(banks)
+
+
+def check_loader_gap(design, masters):
+    """Cell density in the gap between the two inner bank-pair units, where the loader sits."""
+    banks = bank_row(design, masters)
     if len(banks) != 8:
         report("loader_gap", False, f"{len(banks)} banks found, 8 expected")
         return
@@ -160,7 +161,7 @@ def check_loader_gap(def_path, lef_paths):
         master = masters[component["master"]]
         if master["class"] != "CORE" or component["x"] is None or component["master"].startswith("FILLER"):
             continue
-        x0, y0, x1, y1 = box(component)
+        x0, y0, x1, y1 = box(component, masters)
         overlap = max(0.0, min(x1, gap[2]) - max(x0, gap[0])) * max(0.0, min(y1, gap[3]) - max(y0, gap[1]))
         cells += overlap
         if name.replace("\\", "").startswith("u_loader."):
@@ -171,6 +172,58 @@ def check_loader_gap(def_path, lef_paths):
            f"(at most {100 * LOADER_DENSITY_LIMIT:.0f}%), the loader's own {100 * loader / gap_area:.1f}%")
 
 
+def check_spares(netlist, design, masters, settings_path):
+    """Spares by kind and by region of the floorplan, and none of them in use."""
+    pattern, ties = spare_settings(settings_path)
+    spares, faults = spare_faults(netlist, pattern, ties)
+    if not spares:
+        report("spares", False, f"no cell matches {pattern}")
+        return
+    settings = read_settings(settings_path, ["macro_halo", "strip_height"])
+    banks = bank_row(design, masters)
+    if len(banks) != 8:
+        report("spares", False, f"{len(banks)} banks found, 8 expected")
+        return
+    bank_top = max(bank[3] for bank in banks)
+    strip_top = bank_top + float(settings["macro_halo"][0]) + float(settings["strip_height"][0])
+    columns = ("west", "centre", "east")
+    rows = ("bank row", "strip", "upper")
+    kinds = {}
+    regions = {}
+    area = 0.0
+    for name in spares:
+        component = design["components"].get(name)
+        if component is None or component["x"] is None:
+            report("spares", False, f"{name} is not placed in the layout")
+            return
+        x0, y0, x1, y1 = box(component, masters)
+        size = (x1 - x0) * (y1 - y0)
+        area += size
+        count, kind_area = kinds.get(component["master"], (0, 0.0))
+        kinds[component["master"]] = (count + 1, kind_area + size)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        column = columns[0] if x < banks[3][2] else columns[2] if x >= banks[4][0] else columns[1]
+        row = rows[0] if y < bank_top else rows[1] if y < strip_top else rows[2]
+        cells, islands = regions.get((row, column), (0, 0))
+        regions[(row, column)] = (cells + 1, islands + component["master"].startswith(ties[0]))
+    logic = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
+                for component in design["components"].values()
+                if masters[component["master"]]["class"].startswith("CORE") and not NOT_LOGIC.match(component["master"]))
+    print("INFO spares.kinds: kind, cells, um2")
+    for master, (count, kind_area) in sorted(kinds.items()):
+        print(f"    {master:24s} {count:5d} {kind_area:8.1f}")
+    print("INFO spares.regions: islands and cells, west to east (split at the inner bank-pair units' edges)")
+    print(f"    {'':10s}" + "".join(f"{column:>16s}" for column in columns))
+    for row in reversed(rows):
+        print(f"    {row:10s}" + "".join(f"{'%d / %d' % tuple(reversed(regions.get((row, column), (0, 0)))):>16s}"
+                                         for column in columns))
+    islands = sum(entry[1] for entry in regions.values())
+    report("spares", not faults,
+           f"{len(spares)} spares in {islands} islands, {area:.1f} um2, {100 * area / logic:.2f}% of the cell area; "
+           + (f"{len(faults)} outputs in use" + "".join(f"\n    {fault}" for fault in faults[:10]) if faults
+              else "none in use"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -178,13 +231,21 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell models, for pin directions")
     parser.add_argument("--def", dest="layout", required=True, help="the routed layout, for the loader gap")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, for the spares")
     arguments = parser.parse_args()
     netlist = Netlist(arguments.netlist, arguments.models)
     check_slvt(netlist)
     report_gating(netlist)
     check_passthrough(netlist)
     check_clocks(arguments.clocks)
-    check_loader_gap(arguments.layout, arguments.lef)
+    masters = read_lefs(arguments.lef)
+    design = read_def(arguments.layout, ("COMPONENTS",))
+    unknown = {component["master"] for component in design["components"].values()} - set(masters)
+    if unknown:
+        report("layout", False, f"no LEF for {', '.join(sorted(unknown))}")
+    else:
+        check_loader_gap(design, masters)
+        check_spares(netlist, design, masters, arguments.settings)
     if failures:
         print(f"check_implementation: {len(failures)} failures")
         sys.exit(1)
