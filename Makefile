@@ -224,7 +224,7 @@ KIT_FILES = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
 # kit-update ECO on the frozen routed database
 # The frozen layout is copied into the ECO's folder first and stays as it is. It is not remade here when
 # make is given -o $(BUILD)/layout/7_final.gds.
-.PHONY: eco eco-picture eco-check eco-check-selftest eco-signoff
+.PHONY: eco eco-picture eco-check eco-check-selftest eco-signoff eco-frozen
 
 ECO_DIR = $(BUILD)/eco
 ECO_START ?= $(BUILD)/layout/7_final
@@ -256,14 +256,25 @@ $(ECO_DIR)/8_eco.png: $(ECO_DIR)/8_eco.gds
 	  > $(ECO_DIR)/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
 
-# no withdrawn cell left, and macros, pins, pass-through stages and outline where they started
-eco-check: $(ECO_DIR)/8_eco.gds
+# The sign-off's [frozen] exceptions are the cells that the ECO stage removed from the frozen layout. The
+# committed copy is renewed here and must match what the last ECO run removed.
+ECO_FROZEN = signoff/$(TOP)_eco.frozen.toml
+
+eco-frozen: $(ECO_DIR)/8_eco.gds
+	python3 scripts/frozen_except.py $(ECO_DIR)/8_eco.removed.txt --out $(ECO_FROZEN)
+
+# no withdrawn cell left, every spare unused, macros, pins, pass-through stages and outline where they
+# started, and the committed exceptions those of this run
+eco-check: $(ECO_DIR)/8_eco.gds scan-models
 	python3 scripts/kit_update.py --check $(ECO_DIR)/8_eco.v
+	python3 scripts/check_spares.py $(ECO_DIR)/8_eco.v --models $(SCAN_CELLS)/*.v
 	python3 scripts/compare_placement.py $(ECO_DIR)/start.def $(ECO_DIR)/8_eco.def --lef $(LAYOUT_LEF)
+	python3 scripts/frozen_except.py $(ECO_DIR)/8_eco.removed.txt --out $(ECO_DIR)/frozen.toml
+	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) is not this ECO's: make eco-frozen"; exit 1; }
 
 # Each broken copy must fail by the check's verdict: one moved macro, pin, pass-through flop, die and core,
-# and one withdrawn cell put back into the netlist.
-eco-check-selftest: $(ECO_DIR)/8_eco.gds
+# one withdrawn cell put back into the netlist, one spare output in use, and exceptions short of a cell.
+eco-check-selftest: $(ECO_DIR)/8_eco.gds scan-models
 	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
 	python3 scripts/break_placement.py $(ECO_DIR)/8_eco.def $(ECO_BAD_DIR) --lef $(LAYOUT_LEF)
 	for case in macro pin passthrough die core; do \
@@ -282,6 +293,19 @@ eco-check-selftest: $(ECO_DIR)/8_eco.gds
 	fi
 	sed "s/^/withdrawn: /" $(ECO_BAD_DIR)/withdrawn.txt
 	grep -qx 'WITHDRAWN FAIL' $(ECO_BAD_DIR)/withdrawn.txt
+	python3 scripts/break_implementation.py $(ECO_DIR)/8_eco.v $(ECO_DIR)/8_eco.clocks.rpt $(ECO_BAD_DIR)/netlists
+	if python3 scripts/check_spares.py $(ECO_BAD_DIR)/netlists/spare_used.v --models $(SCAN_CELLS)/*.v \
+	  > $(ECO_BAD_DIR)/spare_used.txt; then \
+	  cat $(ECO_BAD_DIR)/spare_used.txt; echo "spare_used: the check passed a spare in use"; exit 1; \
+	fi
+	sed "s/^/spare_used: /" $(ECO_BAD_DIR)/spare_used.txt
+	grep -q '^SPARES FAIL' $(ECO_BAD_DIR)/spare_used.txt
+	sed 1d $(ECO_DIR)/8_eco.removed.txt > $(ECO_BAD_DIR)/removed.txt
+	python3 scripts/frozen_except.py $(ECO_BAD_DIR)/removed.txt --out $(ECO_BAD_DIR)/frozen.toml
+	if cmp -s $(ECO_BAD_DIR)/frozen.toml $(ECO_FROZEN); then \
+	  echo "frozen: the comparison passed exceptions short of a cell"; exit 1; \
+	fi
+	@echo "frozen: exceptions short of a cell differ from the committed ones"
 	@echo "eco selftest: every broken copy failed"
 
 eco-signoff: eco-check

@@ -376,11 +376,18 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
+set removed_names {}
 dict for {name state} $start_insts {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
+    lappend removed_names "$name [lindex $state 0]"
   }
 }
+
+# the removed cells, from which the sign-off's [frozen] exceptions are made
+set file [open $build_dir/8_eco.removed.txt w]
+puts -nonewline $file [join [lsort $removed_names] \n]\n
+close $file
 
 write_stage 8_eco
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/8_eco.v
