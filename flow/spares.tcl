@@ -48,9 +48,9 @@ foreach region [$block getRegions] {
 
 # island layout: cells in rows of at most spare_island_width, west to east
 set kinds [concat $spare_gates [list $spare_flop $spare_tie_high $spare_tie_low]]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_site [[lindex [$block getRows] 0] getSite]
+set row_height [$row_site getHeight]
+set site_width [$row_site getWidth]
 set row_limit [expr {round($spare_island_width * $dbu)}]
 set layout {}
 set x 0
@@ -124,7 +124,7 @@ for {set column 0} {$column < $columns} {incr column} {
     }
     lassign $best island_x island_y
 
-    # cells, tie cells first so that their nets exist
+    # cells and the island's tie nets
     set prefix [string map {* ""} $spare_pattern][format "x%02d_y%02d" $column $grid_row]
     set high [odb::dbNet_create $block ${prefix}_high]
     set low [odb::dbNet_create $block ${prefix}_low]
@@ -141,6 +141,8 @@ for {set column 0} {$column < $columns} {incr column} {
         [$inst getFirstOutput] connect $low
       }
     }
+
+    # inputs tied, gates and tie nets held
     foreach entry $layout {
       lassign $entry kind
       set inst [$block findInst ${prefix}_[string tolower $kind]]
