@@ -2,6 +2,7 @@
 """Hold the routed netlist and the flow's clock report to the targets that sign-off does not measure."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -63,9 +64,9 @@ def follow(netlist, net, inverted):
     return flops, nets
 
 
-def report_gating(netlist):
-    """Share of the scan flops whose clock passes a clock gate."""
-    flops = [name for name in netlist.cells if netlist.kind(name) == "scan flop"]
+def report_gating(netlist, spare):
+    """Share of the scan flops, spares left out, whose clock passes a clock gate."""
+    flops = [name for name in netlist.cells if netlist.kind(name) == "scan flop" and not fnmatch.fnmatchcase(name, spare)]
     gated = 0
     for name in flops:
         net = netlist.pins[name].get("CLK")
@@ -235,7 +236,7 @@ def main():
     arguments = parser.parse_args()
     netlist = Netlist(arguments.netlist, arguments.models)
     check_slvt(netlist)
-    report_gating(netlist)
+    report_gating(netlist, spare_settings(arguments.settings)[0])
     check_passthrough(netlist)
     check_clocks(arguments.clocks)
     masters = read_lefs(arguments.lef)
