@@ -141,7 +141,7 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha256
 
 # global placement, scan stitching and detailed placement run in one session
 $(LAYOUT_DIR)/4_place.sha256: $(LAYOUT_DIR)/2_pdn.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(layout_versions))
 
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha256
 	$(call run_layout,place)
@@ -158,6 +158,30 @@ $(LAYOUT_DIR)/4_place.png: $(LAYOUT_DIR)/picture.sha256
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/4_place.def --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	  --settings flow/settings.tcl --lef $(LAYOUT_LEF)
+
+# A spare flop renamed out of the spare pattern is a scan flop on no chain: the chain count must fail it,
+# and scan stitching must stop on it, since its clock is tied.
+.PHONY: check-floorplan-selftest scan-stitch-selftest
+FLOORPLAN_BAD_DIR = $(BUILD)/check_floorplan
+STITCH_BAD_DIR = $(BUILD)/scan_stitch_selftest
+
+check-floorplan-selftest: $(LAYOUT_DIR)/4_place.odb
+	rm -rf $(FLOORPLAN_BAD_DIR) && mkdir -p $(FLOORPLAN_BAD_DIR)
+	python3 scripts/unspare.py $(LAYOUT_DIR)/4_place.def $(FLOORPLAN_BAD_DIR)/unchained.def
+	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD_DIR)/unchained.def --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+	  --settings flow/settings.tcl --lef $(LAYOUT_LEF) > $(FLOORPLAN_BAD_DIR)/unchained.txt; then \
+	  cat $(FLOORPLAN_BAD_DIR)/unchained.txt; echo "unchained: the check passed a flop on no chain"; exit 1; \
+	fi
+	grep -v '^PASS' $(FLOORPLAN_BAD_DIR)/unchained.txt
+	grep -q '^FAIL scan.chains: 1 scan flops in no chain, such as unchained_' $(FLOORPLAN_BAD_DIR)/unchained.txt
+	@echo "floorplan selftest: the unchained flop failed the chain count"
+
+scan-stitch-selftest: private LAYOUT_DIR = $(STITCH_BAD_DIR)
+scan-stitch-selftest: $(BUILD)/layout/4_place.odb
+	rm -rf $(STITCH_BAD_DIR) && mkdir -p $(STITCH_BAD_DIR)
+	cp $(BUILD)/layout/3_place_global.odb $(STITCH_BAD_DIR)/
+	$(call run_layout,scan_stitch_selftest)
+	grep '^scan stitch selftest' $(STITCH_BAD_DIR)/scan_stitch_selftest.log
 
 # clock trees, routing and the final layout
 # Each stage also leaves a one-line summary (N_stage.summary) for the table of runs.
@@ -212,7 +236,7 @@ KIT_FILES = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
 # kit-update ECO on the frozen routed database
 # The frozen layout is copied into the ECO's folder first and stays as it is. It is not remade here when
 # make is given -o $(BUILD)/layout/7_final.gds.
-.PHONY: eco eco-picture eco-check eco-check-selftest eco-signoff
+.PHONY: eco eco-picture eco-check eco-check-selftest eco-signoff eco-frozen
 
 ECO_DIR = $(BUILD)/eco
 ECO_START ?= $(BUILD)/layout/7_final
@@ -244,14 +268,25 @@ $(ECO_DIR)/8_eco.png: $(ECO_DIR)/8_eco.gds
 	  > $(ECO_DIR)/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
 
-# no withdrawn cell left, and macros, pins, pass-through stages and outline where they started
-eco-check: $(ECO_DIR)/8_eco.gds
+# The sign-off's [frozen] exceptions are the cells that the ECO stage removed from the frozen layout. The
+# committed copy is renewed here and must match what the last ECO run removed.
+ECO_FROZEN = signoff/$(TOP)_eco.frozen.toml
+
+eco-frozen: $(ECO_DIR)/8_eco.gds
+	python3 scripts/frozen_except.py $(ECO_DIR)/8_eco.removed.txt --out $(ECO_FROZEN)
+
+# no withdrawn cell left, every spare unused, macros, pins, pass-through stages and outline where they
+# started, and the committed exceptions those of this run
+eco-check: $(ECO_DIR)/8_eco.gds scan-models
 	python3 scripts/kit_update.py --check $(ECO_DIR)/8_eco.v
+	python3 scripts/check_spares.py $(ECO_DIR)/8_eco.v --models $(SCAN_CELLS)/*.v
 	python3 scripts/compare_placement.py $(ECO_DIR)/start.def $(ECO_DIR)/8_eco.def --lef $(LAYOUT_LEF)
+	python3 scripts/frozen_except.py $(ECO_DIR)/8_eco.removed.txt --out $(ECO_DIR)/frozen.toml
+	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) is not this ECO's: make eco-frozen"; exit 1; }
 
 # Each broken copy must fail by the check's verdict: one moved macro, pin, pass-through flop, die and core,
-# and one withdrawn cell put back into the netlist.
-eco-check-selftest: $(ECO_DIR)/8_eco.gds
+# one withdrawn cell put back into the netlist, one spare output in use, and exceptions short of a cell.
+eco-check-selftest: $(ECO_DIR)/8_eco.gds scan-models
 	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
 	python3 scripts/break_placement.py $(ECO_DIR)/8_eco.def $(ECO_BAD_DIR) --lef $(LAYOUT_LEF)
 	for case in macro pin passthrough die core; do \
@@ -270,6 +305,19 @@ eco-check-selftest: $(ECO_DIR)/8_eco.gds
 	fi
 	sed "s/^/withdrawn: /" $(ECO_BAD_DIR)/withdrawn.txt
 	grep -qx 'WITHDRAWN FAIL' $(ECO_BAD_DIR)/withdrawn.txt
+	python3 scripts/break_implementation.py $(ECO_DIR)/8_eco.v $(ECO_DIR)/8_eco.clocks.rpt $(ECO_BAD_DIR)/netlists
+	if python3 scripts/check_spares.py $(ECO_BAD_DIR)/netlists/spare_used.v --models $(SCAN_CELLS)/*.v \
+	  > $(ECO_BAD_DIR)/spare_used.txt; then \
+	  cat $(ECO_BAD_DIR)/spare_used.txt; echo "spare_used: the check passed a spare in use"; exit 1; \
+	fi
+	sed "s/^/spare_used: /" $(ECO_BAD_DIR)/spare_used.txt
+	grep -q '^SPARES FAIL' $(ECO_BAD_DIR)/spare_used.txt
+	sed 1d $(ECO_DIR)/8_eco.removed.txt > $(ECO_BAD_DIR)/removed.txt
+	python3 scripts/frozen_except.py $(ECO_BAD_DIR)/removed.txt --out $(ECO_BAD_DIR)/frozen.toml
+	if cmp -s $(ECO_BAD_DIR)/frozen.toml $(ECO_FROZEN); then \
+	  echo "frozen: the comparison passed exceptions short of a cell"; exit 1; \
+	fi
+	@echo "frozen: exceptions short of a cell differ from the committed ones"
 	@echo "eco selftest: every broken copy failed"
 
 eco-signoff: eco-check
@@ -388,6 +436,15 @@ scan-sim-selftest: scan-netlist-present scan-models
 	  grep -v ' 0 errors' $(SCAN_DIR)/selftest/$$case.shift | sed "s/^/$$case: /"; \
 	  grep -qx 'SCAN FAIL' $(SCAN_DIR)/selftest/$$case.shift || exit 1; \
 	done
+	mkdir -p $(SCAN_DIR)/selftest/trace
+	python3 scripts/unspare.py $(SCAN_NETLIST) $(SCAN_DIR)/selftest/trace/unchained.v
+	if python3 scripts/scan_chains.py $(SCAN_DIR)/selftest/trace/unchained.v --models $(SCAN_MODELS) \
+	  > $(SCAN_DIR)/selftest/trace/unchained.trace; then \
+	  cat $(SCAN_DIR)/selftest/trace/unchained.trace; echo "unchained: the trace passed a flop on no chain"; exit 1; \
+	fi
+	grep -E '^(error|SCAN)' $(SCAN_DIR)/selftest/trace/unchained.trace | sed "s/^/unchained: /"
+	grep -q '^error: 1 scan flops are on no chain, such as unchained_' $(SCAN_DIR)/selftest/trace/unchained.trace
+	grep -qx 'SCAN TRACE FAIL' $(SCAN_DIR)/selftest/trace/unchained.trace
 	@echo "scan selftest: every broken netlist failed"
 
 reset-sim:
@@ -452,6 +509,14 @@ check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
 	  --def $(LAYOUT_DIR)/7_final.def $(IMPLEMENTATION_ARGS)
 	! python3 scripts/check_implementation.py $(LAYOUT_DIR)/7_final.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
 	  --def $(IMPLEMENTATION_BAD_DIR)/crowded.def $(IMPLEMENTATION_ARGS)
+	for case in spare_used no_spares; do \
+	  if python3 scripts/check_implementation.py $(IMPLEMENTATION_BAD_DIR)/$$case.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
+	    --def $(LAYOUT_DIR)/7_final.def $(IMPLEMENTATION_ARGS) > $(IMPLEMENTATION_BAD_DIR)/$$case.txt; then \
+	    cat $(IMPLEMENTATION_BAD_DIR)/$$case.txt; echo "$$case: the check passed"; exit 1; \
+	  fi; \
+	  grep -A1 '^FAIL spares' $(IMPLEMENTATION_BAD_DIR)/$$case.txt | sed "s/^/$$case: /"; \
+	  grep -q '^FAIL spares' $(IMPLEMENTATION_BAD_DIR)/$$case.txt || exit 1; \
+	done
 
 # hand-off views
 # Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.
