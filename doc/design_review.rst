@@ -252,5 +252,7 @@ Runs named in the last column are runs of the top-level testbench
        cell area, without the islands' tie cells.
      - About 950 cells and 1.3% of the cell area. The outline is sized
        before spares exist and holds.
-     - the implementation check's spare report by kind and region, the
-       outline goals in the base's sign-off
+     - the implementation check's spare report by kind and region (52
+       islands, 780 cells, 1.0% of the cell area, since a third of the
+       grid lies under macros, channels and fences), the outline goals in
+       the base's sign-off

@@ -366,9 +366,11 @@ with its own tie cells. Inputs are tied and outputs left open. The gates are
 Every spare is named ``spare_*``, a pattern set once in the flow's
 settings. Scan stitching, the floorplan check's chain count and the scan
 trace skip that pattern, and the hold and timing repairs never touch a spare.
-About 65 islands of 15 cells give about 950 cells, 1.3% of the cell area.
-The outline is sized from the synthesized netlist before spares exist, so
-the release 1.0 outline holds and utilization rises by about half a point.
+The grid has 13 by 6 squares of 19.8 by 21.4 um, and 26 of them lie wholly
+under macros, halos, pin channels or fences, so 52 islands of 15 cells give
+780 cells and 92.5 um2, 1.0% of the cell area. The outline is sized from the
+synthesized netlist before spares exist, so the release 1.0 outline holds
+and utilization rises by about a third of a point.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
