@@ -228,6 +228,18 @@ $(LAYOUT_DIR)/7_final.png: $(LAYOUT_DIR)/routed_picture.sha256
 	  > $(LAYOUT_DIR)/routed_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
 
+# the spare islands alone, over the macros and fences
+.PHONY: spare-picture
+spare-picture: $(LAYOUT_DIR)/7_final.spares.png
+
+$(LAYOUT_DIR)/spare_picture.sha256: $(LAYOUT_DIR)/7_final.gds FORCE
+	$(call stamp,$(LAYOUT_DIR)/7_final.def flow/picture.tcl flow/settings.tcl,)
+
+$(LAYOUT_DIR)/7_final.spares.png: $(LAYOUT_DIR)/spare_picture.sha256
+	STAGE=7_final SPARES=1 IMAGE=$@ BUILD_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+	  flow/picture.tcl > $(LAYOUT_DIR)/spare_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/spare_picture.log; exit 1; }
+	convert $@ -resize 800x -colors 32 $@
+
 # files of the installed kit that the kit update derives from
 KIT_FILES = $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
   $(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
@@ -475,7 +487,7 @@ reset-sim-selftest:
 # Both levels are built to GDS first, the kit-update ECO on the frozen one, so that the own checks and
 # the views see the final databases. The views are then checked as the chip takes them, and each
 # sign-off runs whole, one after the other.
-signoff: final routed-picture
+signoff: final routed-picture spare-picture
 	$(MAKE) eco eco-picture
 	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check views
 	$(MAKE) check-views

@@ -24,8 +24,22 @@ if {[info exists ::env(ROUTED)]} {
     {Instances/Physical/* false}
   }
 }
+# the spare islands alone among the macros and fences: every other standard cell is taken out of this
+# session's copy, which is never written back
+if {[info exists ::env(SPARES)]} {
+  source [file dirname [info script]]/settings.tcl
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock] && ![string match $spare_pattern [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 set display {}
 foreach option $options {
   lappend display -display_option $option
 }
-save_image -width 1200 {*}$display $build_dir/$stage.png
+set image $build_dir/$stage.png
+if {[info exists ::env(IMAGE)]} {
+  set image $::env(IMAGE)
+}
+save_image -width 1200 {*}$display $image
