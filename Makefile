@@ -372,6 +372,12 @@ $(MECO_DIR)/9_meco.gds: $(MECO_DIR)/9_meco.sha256
 	KIT_DIR=$(ECO_KIT_DIR) $(call run_layout,meco_typical)
 	cat $(MECO_DIR)/9_meco.rpt $(MECO_DIR)/9_meco.typical.rpt
 
+# no withdrawn cell, and macros, pins, pass-through flops and outline where the kit-update ECO left them
+.PHONY: meco-check
+meco-check: $(MECO_DIR)/9_meco.gds
+	python3 scripts/kit_update.py --check $(MECO_DIR)/9_meco.v
+	python3 scripts/compare_placement.py $(MECO_DIR)/start.def $(MECO_DIR)/9_meco.def --lef $(LAYOUT_LEF)
+
 $(MECO_DIR)/9_meco.png: $(MECO_DIR)/9_meco.gds
 	STAGE=9_meco ROUTED=1 BUILD_DIR=$(MECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(MECO_DIR)/picture.log 2>&1 || { tail -20 $(MECO_DIR)/picture.log; exit 1; }
@@ -484,15 +490,17 @@ reset-sim-selftest:
 # sign-off: the layout from the sources to GDS, the project's own checks, then the sign-off command
 .PHONY: signoff
 
-# Both levels are built to GDS first, the kit-update ECO on the frozen one, so that the own checks and
-# the views see the final databases. The views are then checked as the chip takes them, and each
-# sign-off runs whole, one after the other.
+# All three levels are built to GDS first, the kit-update ECO on the base and the metal-only ECO on the
+# kit-update ECO, so that the own checks and the views see the final databases. The views are then checked
+# as the chip takes them, and each sign-off runs whole, one after the other.
 signoff: final routed-picture spare-picture
 	$(MAKE) eco eco-picture
-	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check views
+	$(MAKE) meco meco-picture meco-synth
+	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check meco-check views
 	$(MAKE) check-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
+	signoff run signoff/$(TOP)_meco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_meco
 
 # the same with the release bars, under which nothing may be open
 .PHONY: release
