@@ -389,15 +389,7 @@ set file [open $build_dir/8_eco.removed.txt w]
 puts -nonewline $file [join [lsort $removed_names] \n]\n
 close $file
 
-write_stage 8_eco
-write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/8_eco.v
-
-# layout, with the cells' own GDS in place of their abstracts
-set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
-exec klayout -zz -r [file dirname [info script]]/merge_gds.py \
-  -rd def_file=$build_dir/8_eco.def -rd out=$build_dir/8_eco.gds -rd top=$design \
-  -rd tech_file=$platform_dir/KLayout/asap7.lyt -rd lefs=[join [concat [list $tech_lef] $cell_lefs $macro_lefs]] -rd cells=[join $cell_gds] \
-  -rd empty=fakeram.* >@ stdout 2>@ stderr
+write_final_stage 8_eco
 
 # timing on the raised extraction rules
 extract_parasitics -ext_model_file $kit_rules -for_timing

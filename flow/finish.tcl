@@ -14,16 +14,7 @@ check_placement
 set violations [count_router_violations $build_dir/7_final.drc.rpt]
 
 # No metal fill: the sign-off deck of the kit holds no density rule.
-write_stage 7_final
-write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build_dir/7_final.v
-
-# layout, with the cells' own GDS in place of their abstracts
-# The SRAM macros have no layout in the kit and stay empty, as black boxes.
-set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
-exec klayout -zz -r [file dirname [info script]]/merge_gds.py \
-  -rd def_file=$build_dir/7_final.def -rd out=$build_dir/7_final.gds -rd top=$design \
-  -rd tech_file=$platform_dir/KLayout/asap7.lyt -rd lefs=[join [concat [list $tech_lef] $cell_lefs $macro_lefs]] -rd cells=[join $cell_gds] \
-  -rd empty=fakeram.* >@ stdout 2>@ stderr
+write_final_stage 7_final
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_clock_figures $build_dir/7_final.clocks.rpt

@@ -341,3 +341,16 @@ proc buffer_bare_inputs {} {
     }
   }
 }
+
+# netlist and layout of a finished stage, with the cells' own GDS in place of their abstracts
+# The SRAM macros have no layout in the kit and stay empty, as black boxes.
+set ::flow_dir [file dirname [file normalize [info script]]]
+proc write_final_stage {name} {
+  write_stage $name
+  write_verilog -remove_cells [concat [list $::tap_cell] $::fill_cells] $::build_dir/$name.v
+  set cell_gds [glob $::platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+  exec klayout -zz -r $::flow_dir/merge_gds.py \
+    -rd def_file=$::build_dir/$name.def -rd out=$::build_dir/$name.gds -rd top=$::design \
+    -rd tech_file=$::platform_dir/KLayout/asap7.lyt -rd lefs=[join [concat [list $::tech_lef] $::cell_lefs $::macro_lefs]] \
+    -rd cells=[join $cell_gds] -rd empty=fakeram.* >@ stdout 2>@ stderr
+}
