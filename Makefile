@@ -91,17 +91,17 @@ early: $(if $(filter $(PLACED_DEF),$(EARLY_INPUT)),$(LAYOUT_DIR)/4_place.odb,$(E
 # The ECO levels place nothing of their own in CI, so each is held on its synthesized netlist: the base's
 # for the kit update, the revised sources' for the metal-only ECO.
 .PHONY: early-eco early-meco
-early-eco: $(SYNTH_NETLIST)
+early-eco: $(SYNTH_NETLIST) kit
 	signoff run signoff/$(TOP)_eco.toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/$(TOP)_eco.early
 
-early-meco: meco-synth
+early-meco: meco-synth kit
 	signoff run signoff/$(TOP)_meco.toml --early $(MECO_SYNTH_DIR)/$(TOP).v --out $(BUILD)/signoff/$(TOP)_meco.early
 
 # continuous integration: sources and bench of the base and of the revised function, the flow through
 # placement, equivalence and constraints
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP).ci
-	$(MAKE) meco-sources
+	$(MAKE) kit meco-sources
 	signoff run signoff/$(TOP)_meco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP)_meco.ci
 	$(MAKE) synth
 	$(MAKE) place check-floorplan
@@ -259,6 +259,9 @@ eco-picture: $(ECO_DIR)/8_eco.png
 
 $(ECO_DIR)/kit.sha256: FORCE
 	$(call stamp,scripts/kit_update.py $(KIT_FILES),$(PLATFORM_DIR))
+
+.PHONY: kit
+kit: $(ECO_DIR)/kit/withdrawn.txt
 
 $(ECO_DIR)/kit/withdrawn.txt: $(ECO_DIR)/kit.sha256
 	python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_DIR)/kit
