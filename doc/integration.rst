@@ -110,8 +110,8 @@ Checks of the views
 ``make check-views`` checks the views of every built level as a chip team
 uses them, and ``make signoff`` runs it after the views are built. ``make
 check-views-selftest`` shows each check failing on a damaged copy of the
-frozen design's views. The figures below were measured on the release 1.0
-layout.
+frozen design's views. The figures below come from run ``signoff-r11-1``
+(commit ``445963f``), on the layouts of release 1.1.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -125,7 +125,7 @@ compares the built LEF of each level with it and fails on any difference
 except in obstructions. A LEF has no core box. The supply pins stand for it,
 since their M8 and M9 straps end at the core's edge.
 
-Both levels match the reference in all 994 pins. The self-test moves one
+All three levels match the reference in all 994 pins. The self-test moves one
 shape of ``pt_in_data[7]`` by 0.048 um, which fails and is named, and
 changes one obstruction, which passes.
 
@@ -154,7 +154,7 @@ pin capacitance instead of the net to the first clock buffer, and the clock
 latency inside each arc follows that slew through the table. Slews and loads
 between table points are interpolated. The clock-to-output arcs take the
 derates outside the model. With the common-path credit of the flat run
-turned off once, every port of the frozen design agreed within 3 ps at SS,
+turned off once, every port of release 1.0's layout agreed within 3 ps at SS,
 and without the derates on the model's arcs its outputs were up to 20 ps
 optimistic. The
 5 ps covers the first figure and stays below the 8 ps hold uncertainty.
@@ -164,14 +164,15 @@ credits the clock path that the launching register shares with the
 reference register (clock reconvergence pessimism removal), and that path
 lies inside the block, where the chip cannot see it. The credit is at most
 the reference register's late minus early arrival, so an output's model
-slack may lie that much plus 5 ps below the flat one. At SS this is 40.3 ps
+slack may lie that much plus 5 ps below the flat one. On release 1.0's
+layout this was 40.3 ps
 on ``fab_clk`` and 38.7 ps on ``core_clk``, and at FF 22.4 and 22.0 ps. The
 resets are not compared. They are bounded by a maximum delay that ignores
 clock latency, while their arcs in the model include it, so the model reads
 their slack 133 to 238 ps too high. The chip should time them as described
 above.
 
-.. list-table:: Model minus flat slack, ps (release 1.0 layout)
+.. list-table:: Model minus flat slack, ps (run ``signoff-r11-1``)
    :header-rows: 1
 
    * - level
@@ -181,37 +182,53 @@ above.
      - output setup
      - output hold
      - worst input hold, flat and model
-   * - frozen
+   * - base
      - SS
-     - +0.6 to +2.0
-     - -2.5 to -0.6
-     - -32.2 to -7.7
-     - -28.0 to -5.3
-     - 31.5, 29.3
-   * - frozen
+     - -0.6 to +0.8
+     - -1.0 to +0.3
+     - -16.2 to -7.4
+     - -14.2 to -5.9
+     - 20.1, 20.4
+   * - base
      - FF
-     - +0.4 to +2.0
-     - -2.4 to -0.5
-     - -19.2 to -4.2
-     - -14.3 to -2.0
-     - 7.1, 4.9
-   * - ECO
+     - -0.4 to +0.6
+     - -0.8 to +0.3
+     - -9.2 to -4.0
+     - -7.6 to -2.8
+     - 5.0, 5.3
+   * - kit-update ECO
      - SS
-     - +0.5 to +2.1
-     - -2.5 to -0.6
-     - -22.3 to -7.9
-     - -20.6 to -5.6
-     - 32.0, 29.8
-   * - ECO
+     - -0.6 to +0.8
+     - -0.9 to +0.3
+     - -16.7 to -7.5
+     - -14.7 to -6.0
+     - 24.2, 24.5
+   * - kit-update ECO
      - FF
-     - +0.4 to +2.1
-     - -2.5 to -0.5
-     - -13.0 to -4.2
-     - -11.7 to -2.1
-     - 7.6, 5.3
+     - -0.5 to +0.7
+     - -0.9 to +0.3
+     - -9.4 to -4.1
+     - -7.8 to -2.9
+     - 7.2, 6.6
+   * - metal-only ECO
+     - SS
+     - -0.6 to +0.8
+     - -0.9 to +0.3
+     - -16.7 to -7.5
+     - -14.7 to -6.0
+     - 24.2, 24.5
+   * - metal-only ECO
+     - FF
+     - -0.5 to +0.7
+     - -0.9 to +0.3
+     - -9.4 to -4.1
+     - -7.8 to -2.9
+     - 7.2, 6.6
 
 All 1,884 compared slacks pass at each level and corner (609 inputs and 333
-outputs, setup and hold, less the 46 inputs that have no path in either). The
+outputs, setup and hold, less the 46 inputs that have no path in either).
+The metal-only ECO changes four gates inside the mergers, far from every
+port, and its boundary figures equal the kit-update ECO's. The
 self-test makes the setup arc of ``pt_in_data[9]`` 20 ps longer at SS, and
 that port alone fails.
 
@@ -234,18 +251,21 @@ clocks, and each model's arcs add that copy's own tree from the pin. The
 west copy's clock-to-output includes its launch branch, and the east copy's
 setup and hold arcs include its capture branch.
 
-.. list-table:: Pass-through between two copies (release 1.0 layout)
+.. list-table:: Pass-through between two copies (run ``signoff-r11-1``)
    :header-rows: 1
 
    * - level
      - worst setup at SS
      - worst hold at FF
-   * - frozen
-     - +760.4 ps (``pt_in_data[42]``)
-     - +78.0 ps (``pt_in_data[83]``)
-   * - ECO
-     - +743.6 ps (``pt_in_data[42]``)
-     - +80.6 ps (``pt_in_data[83]``)
+   * - base
+     - +783.2 ps (``pt_in_valid``)
+     - +75.8 ps (``pt_in_data[54]``)
+   * - kit-update ECO
+     - +767.4 ps (``pt_in_valid``)
+     - +78.5 ps (``pt_in_data[54]``)
+   * - metal-only ECO
+     - +767.4 ps (``pt_in_valid``)
+     - +78.5 ps (``pt_in_data[54]``)
 
 The self-test makes the clock-to-output of ``pt_out_data[5]`` 150 ps shorter
 at FF, and that bit fails hold at -42.6 ps.

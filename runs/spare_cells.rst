@@ -77,6 +77,14 @@ of release 1.0 by one site took the core tree to 764 buffers, and deleting
 the spares just before the tree step still gave 773. The tree's latency
 (230.8 to 246.4 ps) and skew (15.5 ps) are close to release 1.0's, and the
 extra hold cells follow the changed spread of the leaves.
+``scripts/hold_classes.py`` puts all of the 320 extra hold buffers on
+functional paths (829 against 522). By their end registers, the parser's
+bank write data takes 164 end pins (none among release 1.0's largest groups),
+its configuration copies and correction table 85, and the lane columns 191
+against 120, while the operand select falls from 239 to 164. Hold buffers
+there mean that the new tree clocks those capture registers later, against
+the registers that launch into them, than release 1.0's tree did. The
+arrivals were not compared register by register.
 
 Seven settings of the tree were then tried from the same placement,
 each through the tree, routing and repair (scratch runs, 4 threads):
