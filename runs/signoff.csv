@@ -8,21 +8,21 @@ gmm_slice,bench_frame_set_latency_cycles,689.3
 gmm_slice,bench_frames_per_fetch,4
 gmm_slice,bench_workload_end_ns,17536
 gmm_slice,bench_workload_start_ns,376.391
-gmm_slice,cell_area_um2,9125.39
+gmm_slice,cell_area_um2,9286.05
 gmm_slice,core_area_um2,33034.8
 gmm_slice,core_aspect_ratio,2
 gmm_slice,die_area_um2,33872.3
 gmm_slice,excepted_endpoints,817
 gmm_slice,exceptions,10
-gmm_slice,hold_slack_ns,0.004253
+gmm_slice,hold_slack_ns,0.003597
 gmm_slice,max_delays_ns,0.943
 gmm_slice,period_ns,0.943
-gmm_slice,power_mw,78.446
+gmm_slice,power_mw,78.9736
 gmm_slice,scoring_efficiency,0.99575
-gmm_slice,setup_slack_ns,0.098234
+gmm_slice,setup_slack_ns,0.056352
 gmm_slice,synth_cells,47602
 gmm_slice,timed_endpoints,56379
-gmm_slice,wire_length_um,494293
+gmm_slice,wire_length_um,497493
 gmm_slice_eco,bench_cycles,18898
 gmm_slice_eco,bench_first_handover_cycles,1309.3
 gmm_slice_eco,bench_frame_scores_per_cycle,0.7966
@@ -32,18 +32,42 @@ gmm_slice_eco,bench_frame_set_latency_cycles,689.3
 gmm_slice_eco,bench_frames_per_fetch,4
 gmm_slice_eco,bench_workload_end_ns,17536
 gmm_slice_eco,bench_workload_start_ns,376.391
-gmm_slice_eco,cell_area_um2,9122.11
+gmm_slice_eco,cell_area_um2,9282.81
 gmm_slice_eco,core_area_um2,33034.8
 gmm_slice_eco,core_aspect_ratio,2
 gmm_slice_eco,die_area_um2,33872.3
 gmm_slice_eco,excepted_endpoints,817
 gmm_slice_eco,exceptions,10
-gmm_slice_eco,hold_slack_ns,0.004352
+gmm_slice_eco,hold_slack_ns,0.004725
 gmm_slice_eco,max_delays_ns,0.943
 gmm_slice_eco,period_ns,0.943
-gmm_slice_eco,power_mw,78.7986
+gmm_slice_eco,power_mw,79.3262
 gmm_slice_eco,scoring_efficiency,0.99575
-gmm_slice_eco,setup_slack_ns,0.095996
+gmm_slice_eco,setup_slack_ns,0.054483
 gmm_slice_eco,synth_cells,47602
 gmm_slice_eco,timed_endpoints,56379
-gmm_slice_eco,wire_length_um,494356
+gmm_slice_eco,wire_length_um,497564
+gmm_slice_meco,bench_cycles,18898
+gmm_slice_meco,bench_first_handover_cycles,1309.3
+gmm_slice_meco,bench_frame_scores_per_cycle,0.7966
+gmm_slice_meco,bench_frame_scores_per_cycle_n32,0.7791
+gmm_slice_meco,bench_frame_scores_per_cycle_n8,0.7166
+gmm_slice_meco,bench_frame_set_latency_cycles,689.3
+gmm_slice_meco,bench_frames_per_fetch,4
+gmm_slice_meco,bench_workload_end_ns,17536
+gmm_slice_meco,bench_workload_start_ns,376.391
+gmm_slice_meco,cell_area_um2,9282.81
+gmm_slice_meco,core_area_um2,33034.8
+gmm_slice_meco,core_aspect_ratio,2
+gmm_slice_meco,die_area_um2,33872.3
+gmm_slice_meco,excepted_endpoints,817
+gmm_slice_meco,exceptions,10
+gmm_slice_meco,hold_slack_ns,0.004725
+gmm_slice_meco,max_delays_ns,0.943
+gmm_slice_meco,period_ns,0.943
+gmm_slice_meco,power_mw,79.3268
+gmm_slice_meco,scoring_efficiency,0.99575
+gmm_slice_meco,setup_slack_ns,0.054524
+gmm_slice_meco,synth_cells,47602
+gmm_slice_meco,timed_endpoints,56379
+gmm_slice_meco,wire_length_um,497633
