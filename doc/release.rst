@@ -1,12 +1,60 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of ``gmm_slice`` has three levels: the base, which is the RTL of
+release 1.0 with spare cells added to its layout; the kit-update ECO on the
+routed base; and a metal-only ECO on the routed kit-update ECO, which rounds
+the log-add interpolation to nearest (interface specification, section
+"Log-add merge").
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 52 spare islands of 15 cells each, placed after global placement about
+  one per 20 by 20 um of the standard-cell area: 780 cells and 92.5 um2,
+  1.0% of the cell area. Scan stitching, the scan checks, the cell counts
+  and the repairs leave them out.
+- The kit-update ECO's frozen exceptions are written by its own run into
+  ``signoff/gmm_slice_eco.frozen.toml`` (``make eco-frozen``), and its check
+  fails where a spare is in use or the committed exceptions differ.
+- The rounded interpolation is a patch in ``eco/``. ``make meco-sources``
+  applies it to a copy of the sources and generates the revised cases, with
+  a directed run (``rounding``) that fails on the release 1.0 RTL.
+- ``make meco`` connects one spare per merger in place of the gate that
+  forms the carry into bit 5 of the final add, and routes the 15 changed
+  nets on M1 to M7. No cell is added, removed, moved or resized.
+- Each level's Liberty model is checked against the flat netlist's boundary
+  timing at SS and FF, two abutted copies are timed through the
+  pass-through, and each level's LEF is compared with release 1.0's.
+
+Runs
+~~~~
+
+@@RELEASE_RUN@@
+
+Open
+~~~~
+
+Nothing that sign-off judges is open, and no item is pending. The base
+carries 2,418 clock-tree and hold cells, against release 1.0's 1,795: the
+tree builder chose smaller leaf clusters on the new placement, and no
+setting of the tree lowered the count on both placements (spare-cell
+record). The known weaknesses of release 1.0 stand, except that the views
+are now checked against flat timing and between two abutted copies, though
+still in no chip-level run.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``gmm_slice`` is the frozen design at four frames per
 parameter fetch and its kit-update ECO, as commit ``3c37961`` builds them.
 Commits after it change documents only.
 
 Contents
---------
+~~~~~~~~
 
 - RTL frozen at ``48fb1b6`` (``rtl/``), with the testbench, reference model
   and generated cases
@@ -19,7 +67,7 @@ Contents
   of the runs (``runs/``)
 
 Runs
-----
+~~~~
 
 ``make release`` on a clean checkout of ``3c37961`` (run ``release-1``, 39
 minutes on this machine) built both levels from the RTL to GDS, ran the
@@ -41,7 +89,7 @@ cell). The lock check is not applicable outside the project's own
 workspace, where the locked limits lie; it passed in both of those runs.
 
 Open
-----
+~~~~
 
 Nothing that sign-off judges is open, and no item is pending. The known
 weaknesses, each recorded in the runs, are the core clock's skew of 56.6 ps

@@ -296,14 +296,39 @@ changes that its record gives.
      - 0
      - 54,475
      - 9,282.8
+   * - spares-1
+     - 06874c2, base with spare islands, and its kit-update ECO
+     - 4
+     - GDS of both; own checks and sign-off groups slack, electrical,
+       placement, structure, frozen, equiv, rtl, drc, lvs, routing: PASS
+     - +56.4 (ECO +54.5)
+     - 0
+     - +3.6 (ECO +4.7)
+     - 0
+     - 0
+     - 53,652 and 780 spares
+     - 9,193.3
+   * - signoff-r11-1
+     - 445963f, all three levels of release 1.1
+     - 4
+     - sign-off of the base, the kit-update ECO and the metal-only ECO:
+       PASS, PASS, PASS
+     - +56.4 (ECO and metal-only ECO +54.5)
+     - 0
+     - +3.6 (ECO and metal-only ECO +4.7)
+     - 0
+     - 0
+     - 54,437 (ECOs 54,475), spares included
+     - 9,286.0 (ECOs 9,282.8)
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
 ``three_frame_signoff.rst``, ``rtl_freeze.rst``, ``hold_repair.rst``
 (``route-f4-1`` to ``route-f4-5``), ``four_frame_signoff.rst``
 (``signoff-f4-1`` and ``signoff-f4-2``), ``eco.rst`` (``eco-f4-1``),
-``meco.rst`` (``meco-1``).
-``signoff.csv`` holds the figures of ``signoff-f4-2`` and of ``eco-f4-1``,
-which the record check compares later runs with. Trials ``route-f4-4c`` and
-``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
+``meco.rst`` (``meco-1``), ``spare_cells.rst`` (``spares-1``),
+``rounded_interpolation.rst`` (the revised bench on both RTLs).
+``signoff.csv`` holds the figures of the three levels from
+``signoff-r11-1``, which the record check compares later runs with. Trials
+``route-f4-4c`` and ``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
 layout of ``route-f4-4b`` again.
