@@ -20,17 +20,17 @@ small views are also kept under ``views/``, one folder for each level
 compares them with a fresh build. Each committed view says in its first
 line that it is generated, and by what.
 
-A chip built on the updated kit takes the metal-only ECO's views once that
-level is signed off. It is the only level with the revised function (the
+A chip built on the updated kit takes the metal-only ECO's views
+(``views/meco``). It is the only level with the revised function (the
 log-add interpolation rounded to nearest), and it is built on the kit
 update's cells and wire capacitance, so its model and parasitics describe the
-silicon that will be made. Its outline and pins are
-release 1.0's, so the chip floorplan stays as it is. Until then the ECO's
-views stand in. They have the same outline, pins and port registers as the
-frozen design's, and differ in the 292 replaced cells and in wires extracted
-with M1 to M7 capacitance raised by 10%. The block's worst setup slack at SS
-is 2.2 ps lower on the core clock and 15.6 ps lower on the fabric clock than
-in the frozen design (run record of the ECO).
+silicon that will be made. Its outline and pins are release 1.0's, so the
+chip floorplan stays as it is. Its boundary timing equals the kit-update
+ECO's, since the change is four gates inside the mergers. The kit-update
+ECO's views differ from the base's in the 290 replaced cells and in wires
+extracted with M1 to M7 capacitance raised by 10%, and the block's worst
+setup slack at SS is 1.9 ps lower on the core clock and 15.2 ps lower on the
+fabric clock than the base's (run ``signoff-r11-1``).
 
 .. list-table::
    :header-rows: 1
