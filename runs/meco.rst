@@ -172,13 +172,33 @@ database, with throwaway spare islands in a scratch copy, the stage found
 the same four gates, and the unpatched netlist did not prove equal to the
 revised RTL.
 
+Sign-off of release 1.1
+-----------------------
+
+``make signoff`` at commit ``445963f`` (run ``signoff-r11-1``) built the
+revised sources with ``make meco-sources``, synthesized them, ran the stage
+again on the kit-update ECO of that commit's base (the same four spares and
+distances) and signed off the result whole:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 331 s
+   PASS  equiv        6 of 6 items passed, 400 s
+   PASS  bench        16 of 16 items passed, 400 s
+   PASS  rtl          6 of 6 items passed, 443 s
+   PASS  gatesim      24 of 24 items passed, 941 s
+   PASS  ir           2 of 2 items passed, 1156 s
+   PASS  drc          3 of 3 items passed, 1186 s
+           note: the deck ran on 73 of the die's 364 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1249 s
+   SIGNOFF PASS gmm_slice_meco: 30 passed; not applicable: antenna, levels, faults, record
+
 Not checked
 -----------
 
 The DRC deck ran on a sample of windows, which need not hold the rerouted
-nets. The revised bench, power and IR drop were not run on this result, and the
-revised sources were a hand-made copy of ``rtl/``. The stage has no rebuild
-for a carry folded into other logic, which none of the four mergers has,
-and it stops with an error if it meets one. The SRAMs have a typical view
-only, so slack on their paths is an estimate, and the kit has no antenna
-rules.
+nets; the router's own check found no violation on them. The stage has no
+rebuild for a carry folded into other logic, which none of the four mergers
+has, and it stops with an error if it meets one. The SRAMs have a typical
+view only, so slack on their paths is an estimate, and the kit has no
+antenna rules.
