@@ -38,11 +38,11 @@ Runs
 Open
 ~~~~
 
-Nothing that sign-off judges is open, and no item is pending. The base
-carries 2,418 clock-tree and hold cells, against release 1.0's 1,795: the
-tree builder chose smaller leaf clusters on the new placement, and no
-setting of the tree lowered the count on both placements (spare-cell
-record). The known weaknesses of release 1.0 stand, except that the views
+Nothing that sign-off judges is open. One item of the project's own is
+pending (``clock_tree_hold_cells``): the base carries 2,418 clock-tree and
+hold cells, against release 1.0's 1,795, because the tree builder chose
+smaller leaf clusters on the new placement, and no setting of the tree
+lowered the count on both placements (spare-cell record). The known weaknesses of release 1.0 stand, except that the views
 are now checked against flat timing and between two abutted copies, though
 still in no chip-level run.
 
