@@ -33,7 +33,27 @@ Changes since release 1.0
 Runs
 ~~~~
 
-@@RELEASE_RUN@@
+``make release`` on a clean checkout of ``53b075c`` (run ``release-2``, 62
+minutes on this machine) built the three levels from the RTL to GDS, ran the
+project's own checks (floorplan and scan targets, implementation and spares,
+scan shift through all eight chains, four-state reset simulation, the ECOs'
+withdrawn cells, spares and placement), the hand-off views and their checks,
+then the whole sign-off of each level with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS gmm_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS gmm_slice_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS gmm_slice_meco: 30 passed; not applicable: lock, antenna, levels, faults
+
+Every figure that ``runs/signoff.csv`` records was met again within its
+tolerance, so the layouts are those of run ``signoff-r11-1``: base setup
++56.4 ps and hold +3.6 ps, kit-update ECO setup +54.5 ps and hold +4.7 ps
+with 290 withdrawn cells replaced, metal-only ECO the same with four spares
+connected and 15 nets rerouted, IR drop 2.02% on every level. The lock check
+is not applicable outside the project's own workspace, where the locked
+limits lie; it passed in ``signoff-r11-1``. The self-tests of the project's
+checks were run on the build of ``signoff-r11-1``, not in the release run.
 
 Open
 ~~~~

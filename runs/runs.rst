@@ -320,6 +320,17 @@ changes that its record gives.
      - 0
      - 54,437 (ECOs 54,475), spares included
      - 9,286.0 (ECOs 9,282.8)
+   * - release-2
+     - 53b075c, clean checkout, ``make release``
+     - 4
+     - sign-off of all three levels with the release bars: PASS, PASS, PASS
+     - +56.4 (ECOs +54.5)
+     - 0
+     - +3.6 (ECOs +4.7)
+     - 0
+     - 0
+     - 54,437 (ECOs 54,475), spares included
+     - 9,286.0 (ECOs 9,282.8)
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
