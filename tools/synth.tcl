@@ -19,6 +19,12 @@ set barred {DFFHQx4* DFFLQ* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 foreach flavour [lrange $flavours 1 end] {
   lappend barred DFF*_ASAP7_75t_$flavour
 }
+# A kit update's withdrawn cells, one name a line, are barred too.
+if {[info exists ::env(SYNTH_WITHDRAWN)] && $::env(SYNTH_WITHDRAWN) ne ""} {
+  set file [open $::env(SYNTH_WITHDRAWN)]
+  lappend barred {*}[split [string trim [read $file]]]
+  close $file
+}
 set_dont_use $barred
 set_tie_cells -high [list TIEHIx1_ASAP7_75t_[lindex $flavours 0] H] -low [list TIELOx1_ASAP7_75t_[lindex $flavours 0] L]
 
@@ -28,7 +34,11 @@ foreach flavour $flavours {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_64x256.lef]
-source $platform/setRC.tcl
+if {[info exists ::env(SYNTH_LAYER_RC)] && $::env(SYNTH_LAYER_RC) ne ""} {
+  source $::env(SYNTH_LAYER_RC)
+} else {
+  source $platform/setRC.tcl
+}
 
 # registers
 # Every register of the source keeps its name and polarity, so the sign-off netlist check can pair them.
