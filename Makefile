@@ -128,7 +128,8 @@ place: $(LAYOUT_DIR)/4_place.odb
 picture: $(LAYOUT_DIR)/4_place.png
 
 $(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(layout_versions))
+	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_OUTLINE),$(layout_versions) \
+	  $(FLOW_KIT_DIR))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call run_layout,floorplan)
@@ -402,6 +403,54 @@ $(MECO_DESIGN): $(MECO_DIR)/sources.sha256
 	python3 $(MECO_SOURCES)/model/gen_cases.py --out $(MECO_SOURCES)/tests/cases > $(MECO_DIR)/cases.log
 	python3 scripts/revised_design.py design.json $(MECO_SOURCES) --out $@
 
+# 1.2 GHz grade
+# The revised sources are copied and the grade's own timing changes are applied to the copy, one patch
+# after the other in name order. The bench, model and cases are the revised sources' unchanged.
+.PHONY: fast-sources
+
+FAST_DIR = $(BUILD)/fast
+FAST_SOURCES = $(FAST_DIR)/src
+FAST_PATCHES = $(sort $(wildcard fast/*.patch))
+FAST_DESIGN = $(FAST_DIR)/design.json
+FAST_FUNC_SDC = constraints/$(TOP)_fast.func.sdc
+FAST_PERIOD_NS = 0.833
+FAST_RTL_FILES = $(FAST_SOURCES)/rtl/gmm_pkg.sv \
+  $(filter-out $(FAST_SOURCES)/rtl/gmm_pkg.sv,$(sort $(wildcard $(FAST_SOURCES)/rtl/*.sv)))
+
+fast-sources: $(FAST_DESIGN)
+
+$(FAST_DIR)/sources.sha256: $(MECO_DESIGN) FORCE
+	$(call stamp,$(sort $(shell find $(MECO_SOURCES) -type f -not -path '*/__pycache__/*')) \
+	  $(FAST_PATCHES) $(FAST_FUNC_SDC) scripts/revised_design.py,$(FAST_PERIOD_NS))
+
+$(FAST_DESIGN): $(FAST_DIR)/sources.sha256
+	rm -rf $(FAST_SOURCES) && mkdir -p $(FAST_SOURCES)
+	cp -r $(MECO_SOURCES)/. $(FAST_SOURCES)/
+	for patch in $(FAST_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FAST_SOURCES) < $$patch || exit 1; \
+	done
+	python3 scripts/revised_design.py design.json $(FAST_SOURCES) --period core_clk=$(FAST_PERIOD_NS) \
+	  --plusarg +period_ns=$(FAST_PERIOD_NS) --sdc $(FAST_FUNC_SDC) --out $@
+
+# The grade is built by the base's rules in a make of its own, with the grade's sources, constraints and
+# folders, and the updated kit from synthesis on. fast-NAME makes NAME for the grade, so fast-synth,
+# fast-place, fast-final or fast-early.
+FAST_KIT_DIR = $(ECO_KIT_DIR)
+fast_vars = SYNTH_DIR=$(FAST_DIR)/synth LAYOUT_DIR=$(FAST_DIR)/layout EQUIV_DIR=$(FAST_DIR)/equivalence \
+  EARLY_DIR=$(BUILD)/signoff/$(TOP)_fast.early SIGNOFF_CONFIG=signoff/$(TOP)_fast.toml \
+  RTL_FILES="$(FAST_RTL_FILES)" FUNC_SDC=$(FAST_FUNC_SDC) SDC_FUNC=$(FAST_FUNC_SDC) \
+  SYNTH_WITHDRAWN=$(FAST_KIT_DIR)/withdrawn.txt SYNTH_LAYER_RC=$(FAST_KIT_DIR)/setRC.tcl \
+  NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(FAST_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE)
+
+# The sources are made first and the grade's make is started after, so that it finds their files.
+.PHONY: fast-stage
+fast-%: FORCE
+	$(MAKE) fast-sources kit
+	$(MAKE) fast-stage FAST_GOAL=$*
+
+fast-stage:
+	$(MAKE) $(FAST_GOAL) $(fast_vars)
+
 # scan shift and four-state reset simulation
 # The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
 SCAN_DIR = $(BUILD)/scan_sim
@@ -545,7 +594,7 @@ check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
 # Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.
 # A second make builds them and reads the source folder only through content stamps, so nothing
 # upstream of the final layout is remade there.
-.PHONY: views views-frozen views-eco views-meco view-files update-views
+.PHONY: views views-frozen views-eco views-meco views-fast view-files update-views
 
 ECO_KIT_DIR ?= $(ECO_DIR)/kit
 VIEWS_SOURCE ?= $(BUILD)/layout
@@ -558,9 +607,13 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 VIEW_CORNER_STAMPS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(corner).corner.sha256)
 VIEW_SOURCE_FILES = $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb $(VIEWS_RULES) flow/settings.tcl flow/views_settings.tcl
+# constraints of each mode
+VIEW_FUNC_SDC ?= constraints/$(TOP).func.sdc
+view_sdc = $(if $(filter func,$(1)),$(VIEW_FUNC_SDC),constraints/$(TOP).$(1).sdc)
 view_env = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_RULES=$(VIEWS_RULES)
 
-VIEW_LEVELS = frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco) $(if $(wildcard $(MECO_DIR)/9_meco.odb),meco)
+VIEW_LEVELS = frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco) $(if $(wildcard $(MECO_DIR)/9_meco.odb),meco) \
+  $(if $(wildcard $(FAST_DIR)/layout/7_final.odb),fast)
 
 views: $(addprefix views-,$(VIEW_LEVELS))
 
@@ -575,6 +628,11 @@ views-eco: $(ECO_DIR)/8_eco.gds
 views-meco: $(MECO_DIR)/9_meco.gds
 	$(MAKE) view-files VIEWS_SOURCE=$(MECO_DIR) VIEWS_STAGE=9_meco VIEWS_DIR=$(BUILD)/views/meco \
 	  VIEWS_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
+
+# The grade's layout is made by make fast-final.
+views-fast: $(FAST_DIR)/layout/7_final.gds
+	$(MAKE) view-files VIEWS_SOURCE=$(FAST_DIR)/layout VIEWS_DIR=$(BUILD)/views/fast \
+	  VIEWS_RULES=$(FAST_KIT_DIR)/rcx_patterns.rules VIEW_FUNC_SDC=$(FAST_FUNC_SDC)
 
 # one session at a time, since each takes four threads
 .NOTPARALLEL: view-files
@@ -594,16 +652,18 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract.sha256
 
 # reference registers of each mode, measured at every corner at once
 $(VIEWS_DIR)/clocks.sha256: FORCE
-	$(call stamp,$(VIEW_SOURCE_FILES) $(foreach mode,$(VIEW_MODES),constraints/$(TOP).$(mode).sdc) flow/views_clocks.tcl,$(layout_versions))
+	$(call stamp,$(VIEW_SOURCE_FILES) $(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode))) flow/views_clocks.tcl,$(layout_versions))
 
 $(VIEWS_DIR)/reference.func.tsv $(VIEWS_DIR)/reference.shift.tsv &: $(VIEWS_DIR)/clocks.sha256
 	for mode in $(VIEW_MODES); do \
-	  VIEWS_MODE=$$mode VIEWS_SDC=constraints/$(TOP).$$mode.sdc $(view_env) $(call run_layout,views_clocks); \
+	  VIEWS_MODE=$$mode VIEWS_SDC=$$(test $$mode = func && echo $(VIEW_FUNC_SDC) || echo constraints/$(TOP).$$mode.sdc) \
+	    $(view_env) $(call run_layout,views_clocks); \
 	  mv $(VIEWS_DIR)/views_clocks.log $(VIEWS_DIR)/views_clocks.$$mode.log; \
 	done
 
-$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/reference.%.tsv constraints/$(TOP).%.sdc scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py constraints/$(TOP).$*.sdc $< --layout $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb --out $@
+.SECONDEXPANSION:
+$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/reference.%.tsv $$(call view_sdc,%) scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py $(call view_sdc,$*) $< --layout $(VIEWS_SOURCE)/$(VIEWS_STAGE).odb --out $@
 
 # timing model and parasitics, one corner a session
 $(VIEW_CORNER_STAMPS): $(VIEWS_DIR)/%.corner.sha256: $(VIEWS_DIR)/$(TOP).func.sdc FORCE
@@ -626,7 +686,8 @@ update-views: views
   check-abutment check-abutment-selftest
 
 VIEW_CHECK_DIR = $(BUILD)/views/checks
-level_stage = $(if $(filter frozen,$(1)),$(BUILD)/layout 7_final,$(if $(filter eco,$(1)),$(ECO_DIR) 8_eco,$(MECO_DIR) 9_meco))
+level_stage = $(if $(filter frozen,$(1)),$(BUILD)/layout 7_final,$(if $(filter eco,$(1)),$(ECO_DIR) 8_eco,$(if \
+  $(filter meco,$(1)),$(MECO_DIR) 9_meco,$(FAST_DIR)/layout 7_final)))
 level_env = VIEWS_SOURCE=$(word 1,$(call level_stage,$(1))) VIEWS_STAGE=$(word 2,$(call level_stage,$(1)))
 level_layer_rc = $(if $(filter frozen,$(1)),$(PLATFORM_DIR)/setRC.tcl,$(ECO_KIT_DIR)/setRC.tcl)
 

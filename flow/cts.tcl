@@ -3,7 +3,7 @@ source [file dirname [info script]]/route_settings.tcl
 
 read_stage_db 4_place
 read_func_sdc
-source $platform_dir/setRC.tcl
+source $layer_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use

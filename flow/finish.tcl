@@ -3,7 +3,7 @@ source [file dirname [info script]]/route_settings.tcl
 
 read_stage_db 6_repair
 read_modes
-source $platform_dir/setRC.tcl
+source $layer_rc
 set block [ord::get_db_block]
 
 # fill every row gap, taps stay
@@ -16,7 +16,7 @@ set violations [count_router_violations $build_dir/7_final.drc.rpt]
 # No metal fill: the sign-off deck of the kit holds no density rule.
 write_final_stage 7_final
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rc_rules -for_timing
 report_clock_figures $build_dir/7_final.clocks.rpt
 write_summary 7_final - $violations
 if {$violations > 0} {

@@ -64,6 +64,20 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_height * $aspect_ratio / $site_width)}]
+
+# A drop-in layout takes the die of a released abstract, with its core the same margin inside.
+if {[info exists ::env(FLOW_OUTLINE)]} {
+  set file [open $::env(FLOW_OUTLINE)]
+  if {![regexp -line {^size ([0-9.]+) BY ([0-9.]+)$} [read $file] -> die_width die_height]} {
+    error "floorplan: no size in $::env(FLOW_OUTLINE)"
+  }
+  close $file
+  set rows [expr {round(($die_height - 2 * $core_margin) / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {round(($die_width - 2 * $core_margin) / $site_width)}]
+  puts [format "floorplan: outline of %s, %.1f%% starting utilization" $::env(FLOW_OUTLINE) \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_height * $sites * $site_width)}]]
+}
 set core_width [expr {$sites * $site_width}]
 set core_lx $core_margin
 set core_ly $core_margin

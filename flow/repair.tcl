@@ -3,7 +3,7 @@ source [file dirname [info script]]/route_settings.tcl
 
 read_stage_db 6_route
 read_modes
-source $platform_dir/setRC.tcl
+source $layer_rc
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -11,14 +11,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # setup and hold on extracted wires, then the changed nets routed again
 unset_dont_use $hold_cells
 repair_routed_timing -hold_margin $routed_hold_margin -hold_args {-hold_missed_only} \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  -extract_args [list -ext_model_file $rc_rules]
 set_dont_use $hold_cells
 check_placement
 set violations [count_router_violations $build_dir/6_repair.drc.rpt]
 set antennas [check_antennas -report_file $build_dir/6_repair.antenna.rpt]
 write_stage 6_repair
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rc_rules -for_timing
 report_clock_figures $build_dir/6_repair.clocks.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} > $build_dir/6_repair.timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} >> $build_dir/6_repair.timing.rpt

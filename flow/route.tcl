@@ -3,7 +3,7 @@ source [file dirname [info script]]/route_settings.tcl
 
 read_stage_db 5_cts
 read_modes
-source $platform_dir/setRC.tcl
+source $layer_rc
 set block [ord::get_db_block]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -50,7 +50,7 @@ set antennas [check_antennas -report_file $build_dir/6_route.antenna.rpt]
 write_stage 6_route
 
 # timing on extracted wires, after the database is written since extraction drops the router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rc_rules -for_timing
 report_clock_figures $build_dir/6_route.clocks.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} > $build_dir/6_route.timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} >> $build_dir/6_route.timing.rpt

@@ -14,6 +14,19 @@ if {[info exists ::env(SDC_FUNC)]} {
   set sdc_func $::env(SDC_FUNC)
 }
 
+# kit
+# A layout built on the updated kit bars its withdrawn cells and takes its layer RC and extraction rules.
+set layer_rc $platform_dir/setRC.tcl
+set rc_rules $platform_dir/rcx_patterns.rules
+set withdrawn_cells {}
+if {[info exists ::env(FLOW_KIT_DIR)]} {
+  set layer_rc $::env(FLOW_KIT_DIR)/setRC.tcl
+  set rc_rules $::env(FLOW_KIT_DIR)/rcx_patterns.rules
+  set file [open $::env(FLOW_KIT_DIR)/withdrawn.txt]
+  set withdrawn_cells [split [string trim [read $file]]]
+  close $file
+}
+
 # views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -53,7 +66,7 @@ proc read_design_db {name} {
     read_sdc $::sdc_func
   }
   puts -nonewline $::sdc_log
-  source $::platform_dir/setRC.tcl
+  source $::layer_rc
 }
 
 # names as written in the netlist, without the escapes of bus brackets
@@ -67,7 +80,7 @@ proc write_stage {name} {
 }
 
 # flops stay scan flops of the LVT flavour through every repair
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDFH*_R SDFH*_SL DHL* DLL* ICG*}
+set dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDFH*_R SDFH*_SL DHL* DLL* ICG*} $withdrawn_cells]
 
 # floorplan
 set site asap7sc7p5t

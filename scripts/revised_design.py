@@ -12,6 +12,10 @@ def main():
     parser.add_argument("design", help="the base design.json")
     parser.add_argument("copy", help="folder of the patched copy, relative to the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period in the copy, given again for each clock")
+    parser.add_argument("--plusarg", action="append", default=[], help="added to every run of the bench")
+    parser.add_argument("--sdc", help="the copy's functional constraints")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -36,7 +40,22 @@ def main():
         runs = [line.strip() for line in handle if line.strip()]
     if not runs:
         sys.exit("the copy lists no runs")
-    bench["plusargs"] = [f"{run} +cases={os.path.join(copy, 'tests', 'cases')}" for run in runs]
+    extra = "".join(f" {plusarg}" for plusarg in args.plusarg)
+    bench["plusargs"] = [f"{run} +cases={os.path.join(copy, 'tests', 'cases')}{extra}" for run in runs]
+
+    periods = {}
+    for setting in args.period:
+        port, _, value = setting.partition("=")
+        periods[port] = float(value)
+    for clock in design["clocks"]:
+        if clock["port"] in periods:
+            clock["period_ns"] = clock["target_ns"] = periods.pop(clock["port"])
+    if periods:
+        sys.exit(f"no such clock: {', '.join(periods)}")
+    if args.sdc:
+        if not os.path.exists(args.sdc):
+            sys.exit(f"{args.sdc} is missing")
+        design["flow"]["sdc"] = [args.sdc]
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

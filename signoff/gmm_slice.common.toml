@@ -7,14 +7,6 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/gmm_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gmm_slice.shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

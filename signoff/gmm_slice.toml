@@ -6,6 +6,15 @@ synth = "build/synth/gmm_slice.v"
 def = "build/layout/7_final.def"
 gds = "build/layout/7_final.gds"
 
+# modes, with this level's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/gmm_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmm_slice.shift.sdc"]
+
 # hand-off views, committed for the chip team
 [[rebuilt]]
 committed = "views/frozen/gmm_slice.lef"

@@ -6,6 +6,15 @@ synth = "build/synth/gmm_slice.v"
 def = "build/eco/8_eco.def"
 gds = "build/eco/8_eco.gds"
 
+# modes, with this level's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/gmm_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmm_slice.shift.sdc"]
+
 # The ECO's own target, no withdrawn cell left in the netlist, is the project's check (make eco-check).
 
 # the removed cells listed as exceptions are generated from the ECO run (make eco-frozen)

@@ -11,6 +11,15 @@ synth = "build/meco/synth/gmm_slice.v"
 def = "build/meco/9_meco.def"
 gds = "build/meco/9_meco.gds"
 
+# modes, with this level's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/gmm_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmm_slice.shift.sdc"]
+
 [frozen]
 start = "build/meco/start.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
