@@ -97,8 +97,8 @@ early-eco: $(SYNTH_NETLIST) kit
 early-meco: meco-synth kit
 	signoff run signoff/$(TOP)_meco.toml --early $(MECO_SYNTH_DIR)/$(TOP).v --out $(BUILD)/signoff/$(TOP)_meco.early
 
-# continuous integration: sources and bench of the base and of the revised function, the flow through
-# placement, equivalence and constraints
+# continuous integration: sources and bench of the base, of the revised function and of the 1.2 GHz grade,
+# the flow through placement, equivalence and constraints
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP).ci
 	$(MAKE) kit meco-sources
@@ -107,6 +107,10 @@ ci:
 	$(MAKE) place check-floorplan
 	$(MAKE) equiv-synth equiv-placed
 	$(MAKE) early early-eco early-meco
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP)_fast.ci
+	$(MAKE) fast-place
+	$(MAKE) fast-check-floorplan
+	$(MAKE) fast-early
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
@@ -183,6 +187,13 @@ scan-stitch-selftest: $(BUILD)/layout/4_place.odb
 	cp $(BUILD)/layout/3_place_global.odb $(STITCH_BAD_DIR)/
 	$(call run_layout,scan_stitch_selftest)
 	grep '^scan stitch selftest' $(STITCH_BAD_DIR)/scan_stitch_selftest.log
+
+# setup slack by pipeline stage, log-add loop and decoder input, on a placed or routed stage
+.PHONY: stage-slack
+SLACK_STAGE = 7_final
+stage-slack:
+	STAGE=$(SLACK_STAGE) $(call run_layout,stage_slack)
+	cat $(LAYOUT_DIR)/$(SLACK_STAGE).stages.rpt
 
 # clock trees, routing and the final layout
 # Each stage also leaves a one-line summary (N_stage.summary) for the table of runs.
@@ -440,7 +451,8 @@ fast_vars = SYNTH_DIR=$(FAST_DIR)/synth LAYOUT_DIR=$(FAST_DIR)/layout EQUIV_DIR=
   EARLY_DIR=$(BUILD)/signoff/$(TOP)_fast.early SIGNOFF_CONFIG=signoff/$(TOP)_fast.toml \
   RTL_FILES="$(FAST_RTL_FILES)" FUNC_SDC=$(FAST_FUNC_SDC) SDC_FUNC=$(FAST_FUNC_SDC) \
   SYNTH_WITHDRAWN=$(FAST_KIT_DIR)/withdrawn.txt SYNTH_LAYER_RC=$(FAST_KIT_DIR)/setRC.tcl \
-  NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(FAST_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE)
+  NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(FAST_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE) \
+  SCAN_DIR=$(FAST_DIR)/scan_sim
 
 # The sources are made first and the grade's make is started after, so that it finds their files.
 .PHONY: fast-stage
@@ -450,6 +462,42 @@ fast-%: FORCE
 
 fast-stage:
 	$(MAKE) $(FAST_GOAL) $(fast_vars)
+
+# the four-state reset runs of the bench on the grade's sources, at its period
+.PHONY: fast-reset-sim fast-check
+fast-reset-sim: fast-sources
+	BENCH_ROOT=$(FAST_SOURCES) BENCH_PERIOD_NS=$(FAST_PERIOD_NS) tools/bench_poppy.sh
+
+# No withdrawn cell and no spare in use in the final netlist, and the floorplan (macros, pass-through
+# stages, pins, die and core) and the spare cells where the base has them. Spare cells are compared as
+# placed, so legalization may move them a few sites each way.
+fast-check: scan-models
+	python3 scripts/kit_update.py --check $(FAST_DIR)/layout/7_final.v
+	python3 scripts/check_spares.py $(FAST_DIR)/layout/7_final.v --models $(SCAN_CELLS)/*.v
+	python3 scripts/compare_placement.py $(BUILD)/layout/1_floorplan.def $(FAST_DIR)/layout/1_floorplan.def --lef $(LAYOUT_LEF)
+	python3 scripts/compare_spares.py $(BUILD)/layout/4_place.def $(FAST_DIR)/layout/4_place.def
+
+# One island moved 10 um east and one spare cell left out must each fail the spare comparison.
+FAST_BAD_DIR = $(FAST_DIR)/selftest
+.PHONY: fast-check-selftest
+fast-check-selftest:
+	rm -rf $(FAST_BAD_DIR) && mkdir -p $(FAST_BAD_DIR)
+	awk '$$2 ~ /^spare_x03_y02_/ && $$6 == "(" {$$7 += 10000} {print}' $(FAST_DIR)/layout/4_place.def \
+	  > $(FAST_BAD_DIR)/island.def
+	grep -v '^ *- spare_x03_y02_invx2 ' $(FAST_DIR)/layout/4_place.def > $(FAST_BAD_DIR)/missing.def
+	test "$$(diff $(FAST_DIR)/layout/4_place.def $(FAST_BAD_DIR)/island.def | grep -c '^>')" = 15
+	test "$$(diff $(FAST_DIR)/layout/4_place.def $(FAST_BAD_DIR)/missing.def | grep -c '^<')" = 1
+	for case in island missing; do \
+	  if python3 scripts/compare_spares.py $(BUILD)/layout/4_place.def $(FAST_BAD_DIR)/$$case.def \
+	    > $(FAST_BAD_DIR)/$$case.txt; then \
+	    cat $(FAST_BAD_DIR)/$$case.txt; echo "$$case: the comparison passed"; exit 1; \
+	  fi; \
+	  sed "s/^/$$case: /" $(FAST_BAD_DIR)/$$case.txt; \
+	  grep -qx 'SPARE PLACEMENT FAIL' $(FAST_BAD_DIR)/$$case.txt || exit 1; \
+	done
+	grep -q '^moved island spare_x03_y02 by ' $(FAST_BAD_DIR)/island.txt
+	grep -qx 'missing spare_x03_y02_invx2' $(FAST_BAD_DIR)/missing.txt
+	@echo "spare placement selftest: the moved island and the missing cell failed"
 
 # scan shift and four-state reset simulation
 # The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
@@ -542,17 +590,24 @@ reset-sim-selftest:
 # sign-off: the layout from the sources to GDS, the project's own checks, then the sign-off command
 .PHONY: signoff
 
-# All three levels are built to GDS first, the kit-update ECO on the base and the metal-only ECO on the
+# All four levels are built to GDS first, the kit-update ECO on the base and the metal-only ECO on the
 # kit-update ECO, so that the own checks and the views see the final databases. The views are then checked
 # as the chip takes them, and each sign-off runs whole, one after the other.
 signoff: final routed-picture spare-picture
 	$(MAKE) eco eco-picture
 	$(MAKE) meco meco-picture meco-synth
-	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check meco-check views
+	$(MAKE) fast-final
+	$(MAKE) fast-picture fast-routed-picture
+	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check meco-check
+	$(MAKE) fast-check-floorplan
+	$(MAKE) fast-check-implementation
+	$(MAKE) fast-scan-sim
+	$(MAKE) fast-reset-sim fast-check views
 	$(MAKE) check-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 	signoff run signoff/$(TOP)_meco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_meco
+	signoff run signoff/$(TOP)_fast.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_fast
 
 # the same with the release bars, under which nothing may be open
 .PHONY: release

@@ -118,10 +118,35 @@ foreach merger $mergers {
 }
 out [format "  worst loop %.1f ps" $worst_sum]
 
+# logic of the loop: every gate in the fan-in of the five stages' data pins, up to the registers
+set loop_pins {}
+foreach cell [get_cells -filter is_sequential *] {
+  if {[stage_of [string map {\\ ""} [get_full_name $cell]]] in $loop_stages} {
+    lappend loop_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  }
+}
+set loop_cells 0
+set loop_slvt 0
+foreach cell [get_fanin -to $loop_pins -flat -only_cells] {
+  if {[get_property $cell is_sequential]} {
+    continue
+  }
+  incr loop_cells
+  if {[string match *_SL [get_property $cell ref_name]]} {
+    incr loop_slvt
+  }
+}
+out [format "  loop logic: %d cells, %d SLVT" $loop_cells $loop_slvt]
+
 # decoder inputs: the part of the period left inside the block is the period less uncertainty and the
 # input delay, so internal path plus setup is that less the slack
-set core_period [get_property [get_clocks core_clk] period]
-set budget [expr {$core_period - 25.0 - 380.0}]
+set file [open $sdc_func]
+set text [read $file]
+close $file
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks core_clk\]} $text -> uncertainty]} {
+  error "stage_slack: no setup uncertainty of core_clk in $sdc_func"
+}
+set budget [expr {[get_property [get_clocks core_clk] period] - $uncertainty - 380.0}]
 out [format "decoder inputs, internal path plus setup against %.0f ps" $budget]
 foreach port [get_ports {frm_valid frm_last frm_data[*] req_valid req_data[*] scr_ready}] {
   set ends [find_timing_paths -from $port -path_delay max -group_path_count 1]

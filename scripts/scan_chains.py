@@ -135,7 +135,8 @@ class Netlist:
             return "latch"
         if re.match(r"(BUF|HB\d)", cell):
             return "buffer"
-        if cell.startswith("INV"):
+        # repair may also take a clock inverter (CKINVDC) as a strong data inverter
+        if cell.startswith("INV") or cell.startswith("CKINV"):
             return "inverter"
         return "other"
 
