@@ -123,6 +123,9 @@ LAYOUT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: floorplan pdn place picture check-floorplan
 
+# a stage's words: the tools' versions, and the settings that a grade gives the flow through its environment
+stage_words = $(layout_versions) $(FLOW_KIT_DIR) $(FLOW_REFERENCE_ON_WIRES)
+
 # a stage that fails its checks after writing its database must not leave it behind as done
 .DELETE_ON_ERROR:
 
@@ -132,21 +135,20 @@ place: $(LAYOUT_DIR)/4_place.odb
 picture: $(LAYOUT_DIR)/4_place.png
 
 $(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_OUTLINE),$(layout_versions) \
-	  $(FLOW_KIT_DIR))
+	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_OUTLINE),$(stage_words))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call run_layout,floorplan)
 
 $(LAYOUT_DIR)/2_pdn.sha256: $(LAYOUT_DIR)/1_floorplan.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl,$(stage_words))
 
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha256
 	$(call run_layout,pdn)
 
 # global placement, scan stitching and detailed placement run in one session
 $(LAYOUT_DIR)/4_place.sha256: $(LAYOUT_DIR)/2_pdn.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(stage_words))
 
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha256
 	$(call run_layout,place)
@@ -208,26 +210,27 @@ routed-picture: $(LAYOUT_DIR)/7_final.png
 ROUTE_SCRIPTS = flow/settings.tcl flow/route_settings.tcl
 
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl,$(stage_words))
 
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256
 	$(call run_layout,cts)
 
 $(LAYOUT_DIR)/6_route.sha256: $(LAYOUT_DIR)/5_cts.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/5_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/route.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/5_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/route.tcl,$(stage_words))
 
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/6_route.sha256
 	$(call run_layout,route)
 
 # setup and hold once more on extracted wires, with the changed nets routed again
 $(LAYOUT_DIR)/6_repair.sha256: $(LAYOUT_DIR)/6_route.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/6_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/repair.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/6_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/repair.tcl,$(stage_words))
 
 $(LAYOUT_DIR)/6_repair.odb: $(LAYOUT_DIR)/6_repair.sha256
 	$(call run_layout,repair)
 
 $(LAYOUT_DIR)/7_final.sha256: $(LAYOUT_DIR)/6_repair.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/6_repair.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/finish.tcl flow/merge_gds.py,$(layout_versions) $(shell klayout -v))
+	$(call stamp,$(LAYOUT_DIR)/6_repair.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/finish.tcl flow/merge_gds.py,$(stage_words) \
+	  $(shell klayout -v))
 
 $(LAYOUT_DIR)/7_final.gds: $(LAYOUT_DIR)/7_final.sha256
 	$(call run_layout,finish)
@@ -452,7 +455,7 @@ fast_vars = SYNTH_DIR=$(FAST_DIR)/synth LAYOUT_DIR=$(FAST_DIR)/layout EQUIV_DIR=
   RTL_FILES="$(FAST_RTL_FILES)" FUNC_SDC=$(FAST_FUNC_SDC) SDC_FUNC=$(FAST_FUNC_SDC) \
   SYNTH_WITHDRAWN=$(FAST_KIT_DIR)/withdrawn.txt SYNTH_LAYER_RC=$(FAST_KIT_DIR)/setRC.tcl \
   NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(FAST_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE) \
-  SCAN_DIR=$(FAST_DIR)/scan_sim
+  SCAN_DIR=$(FAST_DIR)/scan_sim FLOW_REFERENCE_ON_WIRES=1
 
 # The sources are made first and the grade's make is started after, so that it finds their files.
 .PHONY: fast-stage

@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
 
 read_stage_db 6_repair
+wires_before_modes routed
 read_modes
 source $layer_rc
 set block [ord::get_db_block]

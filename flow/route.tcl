@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
 
 read_stage_db 5_cts
+wires_before_modes placed
 read_modes
 source $layer_rc
 set block [ord::get_db_block]

@@ -54,6 +54,22 @@ proc read_modes {} {
   set_mode func
 }
 
+# The port budgets' reference register is picked when the constraints are read, from the arrivals of that
+# moment. With FLOW_REFERENCE_ON_WIRES set, a stage first estimates or extracts its wires, so that the pick
+# is the one sign-off makes on the extracted layout and not one made on cell delays alone.
+proc wires_before_modes {kind} {
+  if {![info exists ::env(FLOW_REFERENCE_ON_WIRES)]} {
+    return
+  }
+  source $::layer_rc
+  if {$kind eq "routed"} {
+    extract_parasitics -ext_model_file $::rc_rules -for_timing
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+}
+
 # slack figures: worst, total of the failing ends and their count, over the ends of one corner
 proc corner_slack {corner side} {
   set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
