@@ -107,9 +107,11 @@ ci:
 	$(MAKE) place check-floorplan
 	$(MAKE) equiv-synth equiv-placed
 	$(MAKE) early early-eco early-meco
+	$(MAKE) fast-sources
 	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP)_fast.ci
 	$(MAKE) fast-place
 	$(MAKE) fast-check-floorplan
+	$(MAKE) fast-equiv-placed
 	$(MAKE) fast-early
 
 clean-synth:

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
 S1 to S5, and a review of the first signed-off layout added L1 to L7, and a review of the
-release 1.1 plan added E1 to E4. Every
+release 1.1 plan added E1 to E4, and a review of the release 1.2 plan added F1
+to F5. Every
 case below failed on the plan or the layout as first written. The table
 gives the fix that the design carries and the test or run that covers it.
 Runs named in the last column are runs of the top-level testbench
@@ -256,3 +257,60 @@ Runs named in the last column are runs of the top-level testbench
        islands, 780 cells, 1.0% of the cell area, since a third of the
        grid lies under macros, channels and fences), the outline goals in
        the base's sign-off
+   * - F1
+     - high
+     - The decoder links' control inputs drive next-state logic, the score
+       output's select and clock-gate enables. Release 1.1's SS model gives
+       them setup arcs of 230 ps (``frm_valid``), 203 ps (``scr_ready``) and
+       197 ps (``frm_last``) against about 180 ps left at 833 ps, and the
+       port registers' 30 ps spread rules out skew.
+     - The inputs are planned in the budget (428 ps for path and setup).
+       Logic at fault is cut in the grade's own RTL (``frm_valid`` and
+       ``frm_last`` registered with a skid entry, one gate level after
+       ``scr_ready``), wire or clock-gate leaves in placement and the tree.
+       Synthesized at 833 ps the paths take 287 to 320 ps, with at least
+       108 ps of slack, so no RTL change was made.
+     - the grade's first placed and routed runs (decoder inputs against
+       428 ps, grade run record); the grade's sign-off ``slack`` and port
+       budgets; the locked bench on the grade's sources, reset runs included
+   * - F2
+     - high
+     - Moved by 107 ps, the kit-update dry run's stage slacks fail in six
+       places, four in the log-add loop, which is about 73 ps short over
+       its five stages whatever the tree does.
+     - The loop is budgeted as a whole and closed first, by logic structure
+       and faster cells, with its SLVT count. Synthesized at 833 ps the
+       loop keeps 528 ps over its five stages in the routed grade, no stage
+       below 84 ps, with 292 SLVT cells among its 7,575, so its logic was
+       not changed.
+     - the grade's first placed run and each routed run (slack by loop
+       stage and the loop's sum, ``make stage-slack``); the grade's sign-off
+       ``slack``; the SLVT share of the implementation check
+   * - F3
+     - high
+     - The shared sign-off part declares the ``func`` mode with the 943 ps
+       constraints, and included files cannot override one another, so the
+       grade could not name its 833 ps constraints.
+     - The mode tables stand in each level's own configuration. The
+       released levels' constraints and figures do not change.
+     - the early sign-off run of the grade in CI; ``make release`` signing
+       off all four levels with the record check passing on the released
+       three
+   * - F4
+     - medium
+     - With the outline fixed for the drop-in, 52% starting utilization
+       within one point allows only 8,930 um2 of scan-netlist cells, and
+       prefix adders and upsizing could exceed it.
+     - The grade keeps the 52% target and the loader gap under 65%, and
+       the outline does not move. The first synthesis gave 8,750.8 um2
+       (52.5%).
+     - the floorplan check on the grade's placed netlist, in CI and in
+       ``make signoff``; the implementation check's loader gap
+   * - F5
+     - medium
+     - A copy of the released constraints keeps ``set_max_delay 943`` on
+       the resets and the FIFO crossing, and sign-off would pass a crossing
+       slower than the grade's period.
+     - The locked limits set ``max_delay_ns = 0.833``, and the grade's
+       constraints bound every maximum delay at 833 ps.
+     - the grade's sign-off ``sdc`` item and its recorded ``max_delays_ns``

@@ -12,9 +12,11 @@ Hand-off views
 
 ``make views`` writes the views of the frozen design into
 ``build/views/frozen`` from its final layout, those of the kit-update ECO
-into ``build/views/eco`` and those of the metal-only ECO
-(``gmm_slice_meco``) into ``build/views/meco``, each once that level's final
-layout exists. Both ECO levels are extracted with the kit update's rules. The
+into ``build/views/eco``, those of the metal-only ECO (``gmm_slice_meco``)
+into ``build/views/meco`` and those of the 1.2 GHz grade
+(``gmm_slice_fast``) into ``build/views/fast``, each once that level's final
+layout exists. The ECO levels and the grade are extracted with the kit
+update's rules. The
 small views are also kept under ``views/``, one folder for each level
 (``make update-views``). A change then shows up in review, and sign-off
 compares them with a fresh build. Each committed view says in its first
@@ -31,6 +33,15 @@ ECO's views differ from the base's in the 290 replaced cells and in wires
 extracted with M1 to M7 capacitance raised by 10%, and the block's worst
 setup slack at SS is 1.9 ps lower on the core clock and 15.2 ps lower on the
 fabric clock than the base's (run ``signoff-r11-1``).
+
+The 1.2 GHz variant of the chip takes the grade's views (``views/fast``) in
+the places of the 1.06 GHz slices. The grade has the revised function and is
+built on the updated kit, and its outline, pin shapes and pin order are
+release 1.0's, so the chip floorplan is unchanged. Its Liberty models are
+written at the 833 ps core period, and its handed-off constraints carry that
+period with the same external delays as the other levels. The chip's tree
+meets the grade's clock pins with the latency that its model gives, about
+260 ps at SS against about 240 ps for the 1.06 GHz levels.
 
 .. list-table::
    :header-rows: 1

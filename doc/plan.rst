@@ -396,3 +396,58 @@ replaced gates in place with their outputs freed and routes only the changed
 nets on M1 to M7. It then times both modes at SS, TT and FF under the kit
 update's capacitance and repairs only with spares or by rewiring. The base
 holds nothing placed or kept for this change.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.2 GHz grade of the slice, ``gmm_slice_fast``, for a
+variant of the chip whose search engine and decoder links run at 1.2 GHz
+while the fabric stays at 800 MHz. The grade drops into the places of the
+1.06 GHz slices on the same chip floorplan. The three levels of release 1.1
+stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - level
+     - start
+     - function
+     - kit
+   * - ``gmm_slice_fast``
+     - the revised sources (rounded interpolation), four frames per fetch
+     - as ``gmm_slice_meco``
+     - the updated kit from synthesis on
+
+Every target of the specification holds but the core clock, which becomes
+833 ps with 25 ps of setup and 8 ps of hold uncertainty. Every maximum delay
+of the constraints (the resets and both directions of the parameter FIFO's
+crossing) is one core period, 833 ps. Macro power scales with the clock to
+2.3 mW a 256x64 macro and 3.4 mW for the frame macro. The bench runs at
+0.833 ns, so at one frame group the fill of a working set (2.5 fabric beats
+a Gaussian, 3.1 ns) stays shorter than its scoring (five core cycles,
+4.2 ns), and the throughput target is 95% of 0.8 frame-scores a cycle, or
+0.912 a nanosecond.
+
+A core stage has 833 ps less 25 ps of uncertainty, about 35 ps of derate and
+110 ps of LVT flop overhead, so about 660 ps is left for logic and wire, 100 ps
+less than at 1.06 GHz. A decoder input has 833 - 25 - 380 = 428 ps inside the
+block for its path and setup. The log-add loop's five stages are judged by
+their sum, merger by merger, since skew around a loop sums to zero.
+
+The grade is built on the base's floorplan. Its outline is read from release
+1.0's LEF, and the macros, bank row, data strip, pass-through fences, pins and
+spare islands are placed by the same scripts at the same places. At 52% of
+the fixed core within one point, the scan netlist may take at most 8,930 um2
+of cells. Speed comes from synthesis at the grade's clock, threshold voltage
+(no area in this kit) and logic structure. The grade's own RTL changes, where
+a path needs one, are patches in ``fast/`` that ``make fast-sources`` applies
+to a copy of the revised sources, and the locked bench, model and cases run
+on that copy unchanged.
+
+The updated kit's withdrawn cells are barred in synthesis, the tree, repair
+and the spares, and its layer RC and extraction rules carry the M1 to M7
+capacitance. The grade's layout stages pick the port budgets' reference
+register on the stage's wires, as sign-off does. Each level names its own
+modes in its sign-off configuration, since included files add up and none
+can override another.
