@@ -229,6 +229,14 @@ $(LAYOUT_DIR)/7_final.png: $(LAYOUT_DIR)/routed_picture.sha256
 	  > $(LAYOUT_DIR)/routed_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
 
+# clock arrival of every register, clock gate and SRAM clock pin, and the worst paths into them, of one
+# stage that stands (STAGE=5_cts or later), for scripts/clock_compare.py
+.PHONY: clock-arrivals
+clock-arrivals: export STAGE ?= 7_final
+clock-arrivals:
+	test -f $(LAYOUT_DIR)/$(STAGE).odb
+	$(call run_layout,clock_arrivals)
+
 # the spare islands alone, over the macros and fences
 .PHONY: spare-picture
 spare-picture: $(LAYOUT_DIR)/7_final.spares.png
