@@ -197,7 +197,8 @@ routed-picture: $(LAYOUT_DIR)/7_final.png
 ROUTE_SCRIPTS = flow/settings.tcl flow/route_settings.tcl
 
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl,$(layout_versions))
+	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl,$(layout_versions) \
+	  $(FLOW_CLOCK_PLAN))
 
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256
 	$(call run_layout,cts)
@@ -448,7 +449,8 @@ fast_vars = SYNTH_DIR=$(FAST_DIR)/synth LAYOUT_DIR=$(FAST_DIR)/layout EQUIV_DIR=
   EARLY_DIR=$(BUILD)/signoff/$(TOP)_fast.early SIGNOFF_CONFIG=signoff/$(TOP)_fast.toml \
   RTL_FILES="$(FAST_RTL_FILES)" FUNC_SDC=$(FAST_FUNC_SDC) SDC_FUNC=$(FAST_FUNC_SDC) \
   SYNTH_WITHDRAWN=$(FAST_KIT_DIR)/withdrawn.txt SYNTH_LAYER_RC=$(FAST_KIT_DIR)/setRC.tcl \
-  NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(FAST_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE)
+  NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(FAST_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE) \
+  FLOW_CLOCK_PLAN=pipeline
 
 # The sources are made first and the grade's make is started after, so that it finds their files.
 .PHONY: fast-stage

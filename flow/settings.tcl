@@ -27,6 +27,13 @@ if {[info exists ::env(FLOW_KIT_DIR)]} {
   close $file
 }
 
+# clock tree plan
+# The grade builds its core tree for the pipeline (FLOW_CLOCK_PLAN=pipeline) and the released levels as before.
+set clock_plan released
+if {[info exists ::env(FLOW_CLOCK_PLAN)]} {
+  set clock_plan $::env(FLOW_CLOCK_PLAN)
+}
+
 # views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
