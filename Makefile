@@ -197,8 +197,8 @@ routed-picture: $(LAYOUT_DIR)/7_final.png
 ROUTE_SCRIPTS = flow/settings.tcl flow/route_settings.tcl
 
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl,$(layout_versions) \
-	  $(FLOW_CLOCK_PLAN))
+	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl \
+	  flow/gate_skew.tcl,$(layout_versions) $(FLOW_CLOCK_PLAN))
 
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256
 	$(call run_layout,cts)

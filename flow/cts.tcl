@@ -161,6 +161,13 @@ report_slvt cts
 repair_design
 repair_timing -setup
 report_slvt "cts setup repair"
+
+# Launch gates are moved once setup is repaired. Moved before it, they left the repair with nothing to
+# mend, and the decoder ports kept slow cells that routing then brought to +2.6 ps.
+if {$clock_plan eq "pipeline"} {
+  source [file dirname [info script]]/gate_skew.tcl
+  estimate_parasitics -placement
+}
 repair_hold $hold_margin
 report_slvt "cts hold repair"
 detailed_placement

@@ -117,6 +117,15 @@ set clock_max_skew 20
 set sram_clock_lead 60
 set sram_clock_reach 300
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+# A tree planned for the pipeline delays a launching gate by whole buffers, where at least this many ends
+# into another gate miss hold, and keeps the paths that it launches this far above zero setup slack at SS.
+# The repair's need is counted in steps of 12 ps, about one hold cell at FF.
+set gate_skew_buffer BUFx4_ASAP7_75t_L
+set gate_skew_min_ends 8
+set gate_skew_max_buffers 3
+set gate_skew_margin 0
+set gate_skew_hold_step 12
+set gate_skew_setup_floor 40
 # Hold is repaired without a margin on estimates, which read up to 14 ps better than extraction after
 # detailed routing, and the ends left are repaired on extracted wires with a small margin for sign-off.
 # Any margin from 0 up pads every end that meets hold narrowly, 1,301 buffers on estimates and 1,521 on
