@@ -331,6 +331,61 @@ changes that its record gives.
      - 0
      - 54,437 (ECOs 54,475), spares included
      - 9,286.0 (ECOs 9,282.8)
+   * - fast-tree-0
+     - 3dce4a7, the 1.2 GHz grade (``make fast-final``)
+     - 4
+     - GDS
+     - +36.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 57,114 and 780 spares
+     - 9,458.2
+   * - fast-tree-1
+     - df628fd, grade with the tree built for the pipeline
+     - 4
+     - GDS
+     - +30.1
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 55,287 and 780 spares
+     - 9,314.3
+   * - fast-tree-2
+     - df628fd, with launch gates moved before the tree step's setup repair (trial)
+     - 4
+     - GDS
+     - +2.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 55,494 and 780 spares
+     - 9,349.5
+   * - fast-tree-3
+     - c4979dc without the rule for port register gates (trial)
+     - 4
+     - GDS
+     - +70.8
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 54,888 and 780 spares
+     - 9,291.3
+   * - fast-tree-4
+     - c4979dc, grade with launch gates of short transfers moved
+     - 4
+     - GDS
+     - +85.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 54,794 and 780 spares
+     - 9,281.1
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -338,7 +393,8 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 (``route-f4-1`` to ``route-f4-5``), ``four_frame_signoff.rst``
 (``signoff-f4-1`` and ``signoff-f4-2``), ``eco.rst`` (``eco-f4-1``),
 ``meco.rst`` (``meco-1``), ``spare_cells.rst`` (``spares-1``),
-``rounded_interpolation.rst`` (the revised bench on both RTLs).
+``rounded_interpolation.rst`` (the revised bench on both RTLs),
+``fast_clock_tree.rst`` (``fast-tree-0`` to ``fast-tree-4``).
 ``signoff.csv`` holds the figures of the three levels from
 ``signoff-r11-1``, which the record check compares later runs with. Trials
 ``route-f4-4c`` and ``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
