@@ -254,8 +254,11 @@ In ``fast-tree-3`` the gates were moved after the setup repair, with the
 gates of port registers included. The frame buffer's input gate and the
 stage 2 gate of lane column 2 moved as well, and the grade closed at
 +70.8 ps setup with 1,156 hold buffers, but an input register of the frame
-buffer lay 29.3 ps from the mean at SS, next to the 30 ps limit. Gates of
-port registers have stayed since then. Lane column 2's stage 2 gate holds
+buffer lay 29.3 ps from the mean at SS, next to the 30 ps limit. The two
+extra moves gained little: the transfers behind them kept 127 and 79 hold
+buffers at -2.7 and -5.4 ps, the transfers into lane column 2's stage 2 rose
+from 9 to 61 buffers, and the frame buffer's port inputs from 65 to 128.
+Gates of port registers have stayed since then. Lane column 2's stage 2 gate holds
 the head of a scan chain, so its transfer into stage 3 (181 buffers at
 +12.9 ps) and the frame buffer's input to stage copy (74 buffers at
 +13.4 ps) are still padded.
