@@ -126,7 +126,7 @@ LAYOUT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 .PHONY: floorplan pdn place picture check-floorplan
 
 # a stage's words: the tools' versions, and the settings that a grade gives the flow through its environment
-stage_words = $(layout_versions) $(FLOW_KIT_DIR) $(FLOW_REFERENCE_ON_WIRES)
+stage_words = $(layout_versions) $(FLOW_KIT_DIR) $(FLOW_REFERENCE_ON_WIRES) $(FLOW_CLOCK_PLAN)
 
 # a stage that fails its checks after writing its database must not leave it behind as done
 .DELETE_ON_ERROR:
@@ -212,7 +212,8 @@ routed-picture: $(LAYOUT_DIR)/7_final.png
 ROUTE_SCRIPTS = flow/settings.tcl flow/route_settings.tcl
 
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl,$(stage_words))
+	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl \
+	  flow/gate_skew.tcl,$(stage_words))
 
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256
 	$(call run_layout,cts)
@@ -244,6 +245,14 @@ $(LAYOUT_DIR)/7_final.png: $(LAYOUT_DIR)/routed_picture.sha256
 	STAGE=7_final ROUTED=1 BUILD_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/routed_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
+
+# clock arrival of every register, clock gate and SRAM clock pin, and the worst paths into them, of one
+# stage that stands (STAGE=5_cts or later), for scripts/clock_compare.py
+.PHONY: clock-arrivals
+clock-arrivals: export STAGE ?= 7_final
+clock-arrivals:
+	test -f $(LAYOUT_DIR)/$(STAGE).odb
+	$(call run_layout,clock_arrivals)
 
 # the spare islands alone, over the macros and fences
 .PHONY: spare-picture
@@ -457,7 +466,7 @@ fast_vars = SYNTH_DIR=$(FAST_DIR)/synth LAYOUT_DIR=$(FAST_DIR)/layout EQUIV_DIR=
   RTL_FILES="$(FAST_RTL_FILES)" FUNC_SDC=$(FAST_FUNC_SDC) SDC_FUNC=$(FAST_FUNC_SDC) \
   SYNTH_WITHDRAWN=$(FAST_KIT_DIR)/withdrawn.txt SYNTH_LAYER_RC=$(FAST_KIT_DIR)/setRC.tcl \
   NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(FAST_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE) \
-  SCAN_DIR=$(FAST_DIR)/scan_sim FLOW_REFERENCE_ON_WIRES=1
+  SCAN_DIR=$(FAST_DIR)/scan_sim FLOW_REFERENCE_ON_WIRES=1 FLOW_CLOCK_PLAN=pipeline
 
 # The sources are made first and the grade's make is started after, so that it finds their files.
 .PHONY: fast-stage
