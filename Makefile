@@ -209,7 +209,7 @@ repair: $(LAYOUT_DIR)/6_repair.odb
 final: $(LAYOUT_DIR)/7_final.gds
 routed-picture: $(LAYOUT_DIR)/7_final.png
 
-ROUTE_SCRIPTS = flow/settings.tcl flow/route_settings.tcl
+ROUTE_SCRIPTS = flow/settings.tcl flow/route_settings.tcl tools/layout_hooks.tcl
 
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb FORCE
 	$(call stamp,$(LAYOUT_DIR)/4_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/cts.tcl \

@@ -56,15 +56,7 @@ puts "cts: [llength $lockups] lockup latches taken off the tree"
 # A tree planned for the pipeline is built without the data paths. The timing-driven builder parks whole
 # gated branches up to 60 ps apart by the timer, which reads 14 ps to the builder, and hold repair pays for
 # it on every short transfer between them.
-set tree_options {}
-if {$clock_plan eq "pipeline"} {
-  lappend tree_options -no_timing
-}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none {*}$tree_options
-if {$clock_plan eq "pipeline"} {
-  repair_clock_tree -no_timing
-}
+build_clock_trees $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew $clock_plan
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -11,8 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # setup and hold on extracted wires, then the changed nets routed again
 unset_dont_use $hold_cells
-repair_routed_timing -hold_margin $routed_hold_margin -hold_args {-hold_missed_only} \
-  -extract_args [list -ext_model_file $rc_rules]
+repair_on_extracted_wires $routed_hold_margin $rc_rules
 set_dont_use $hold_cells
 check_placement
 set violations [count_router_violations $build_dir/6_repair.drc.rpt]

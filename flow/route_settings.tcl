@@ -1,4 +1,5 @@
 set_thread_count 8
+source [file join [file dirname [file dirname [file normalize [info script]]]] tools layout_hooks.tcl]
 
 # slow and fast corners for the stages after placement
 # The macros have one view, which serves both corners.

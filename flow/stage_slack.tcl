@@ -7,17 +7,19 @@ set stage 4_place
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
-# The constraints' port delays follow the tree once it is built.
-set routed [expr {![string match 4_* $stage]}]
-if {$routed} {
-  set ::clock_tree_built 1
-}
-read_design_db $stage
-if {!$routed} {
+# The constraints' port delays follow the tree once it is built, from the register nearest the mean clock
+# arrival on the extracted wires, so a routed stage is extracted before its constraints are read.
+if {[string match 4_* $stage]} {
+  read_design_db $stage
   estimate_parasitics -placement
 } else {
-  set_propagated_clock [all_clocks]
+  read_views
+  read_db $build_dir/$stage.odb
+  source $layer_rc
   extract_parasitics -ext_model_file $rc_rules -for_timing
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
 }
 
 # pipeline stages by the registers or macro pins that end them, first match wins
