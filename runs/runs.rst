@@ -386,6 +386,61 @@ changes that its record gives.
      - 0
      - 54,794 and 780 spares
      - 9,281.1
+   * - fast-1
+     - 3dce4a7, the 1.2 GHz grade (``make fast-synth``, ``fast-place``)
+     - 4
+     - synthesis (ideal clocks), then detailed placement
+     - -106.5, then +58.3
+     - 0
+     -
+     - 263 edges over the adjusted capacity, all with free tracks
+     -
+     - 49,483 synthesized, 52,171 placed
+     - 7,779.0 synthesized
+   * - fast-1 timing
+     - 3dce4a7, sign-off ``slack``, ``electrical``, ``clocks``, ``sdc``, ``constrained`` on the layout of ``fast-tree-0``
+     - 4
+     - sign-off timing: FAIL on hold by 0.4 ps
+     - +45.5
+     - 0
+     - -0.4
+     -
+     -
+     - 57,114 and 780 spares
+     - 9,458.2
+   * - fast-2
+     - d01e7d1, grade with the port reference on wires (``make fast-final``, sign-off ``slack``, ``clocks``)
+     - 4
+     - GDS; sign-off timing PASS
+     - +76.2 (sign-off +78.5)
+     - 0
+     - +5.7 (sign-off +5.4)
+     - 0
+     - 0
+     - 56,539 and 780 spares
+     - 9,428.3
+   * - fast-3
+     - b20af6a, grade with the reference on wires and the tree planned for the pipeline (``make fast-final``)
+     - 4
+     - GDS
+     - +33.4
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 54,796 and 780 spares
+     - 9,281.7
+   * - signoff-r12-1
+     - b20af6a, whole sign-off of the grade on the layout of ``fast-3``, with ``--record``
+     - 4
+     - sign-off of ``gmm_slice_fast``: PASS
+     - +42.1
+     - 0
+     - +0.9 (fab_clk), +5.8 (core_clk)
+     - 0
+     - 0 judged
+     - 54,796 and 780 spares
+     - 9,374.4 with the spares
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -394,8 +449,11 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 (``signoff-f4-1`` and ``signoff-f4-2``), ``eco.rst`` (``eco-f4-1``),
 ``meco.rst`` (``meco-1``), ``spare_cells.rst`` (``spares-1``),
 ``rounded_interpolation.rst`` (the revised bench on both RTLs),
-``fast_clock_tree.rst`` (``fast-tree-0`` to ``fast-tree-4``).
-``signoff.csv`` holds the figures of the three levels from
-``signoff-r11-1``, which the record check compares later runs with. Trials
+``fast_clock_tree.rst`` (``fast-tree-0`` to ``fast-tree-4``),
+``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
+layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
+figures of the three released levels from ``signoff-r11-1`` and those of the
+grade from ``signoff-r12-1``, which the record check compares later runs
+with. Trials
 ``route-f4-4c`` and ``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
 layout of ``route-f4-4b`` again.

@@ -47,6 +47,31 @@ gmm_slice_eco,setup_slack_ns,0.054483
 gmm_slice_eco,synth_cells,47602
 gmm_slice_eco,timed_endpoints,56379
 gmm_slice_eco,wire_length_um,497564
+gmm_slice_fast,bench_cycles,18951
+gmm_slice_fast,bench_first_handover_cycles,1309.2
+gmm_slice_fast,bench_frame_scores_per_cycle,0.7966
+gmm_slice_fast,bench_frame_scores_per_cycle_n32,0.779
+gmm_slice_fast,bench_frame_scores_per_cycle_n8,0.7166
+gmm_slice_fast,bench_frame_set_latency_cycles,688.8
+gmm_slice_fast,bench_frames_per_fetch,4
+gmm_slice_fast,bench_workload_end_ns,15534.6
+gmm_slice_fast,bench_workload_start_ns,376.391
+gmm_slice_fast,cell_area_um2,9374.42
+gmm_slice_fast,core_area_um2,33034.8
+gmm_slice_fast,core_aspect_ratio,2
+gmm_slice_fast,die_area_um2,33872.3
+gmm_slice_fast,excepted_endpoints,817
+gmm_slice_fast,exceptions,10
+gmm_slice_fast,frame_scores_per_ns,0.956303
+gmm_slice_fast,hold_slack_ns,0.000914
+gmm_slice_fast,max_delays_ns,0.833
+gmm_slice_fast,period_ns,0.833
+gmm_slice_fast,power_mw,89.4006
+gmm_slice_fast,scoring_efficiency,0.99575
+gmm_slice_fast,setup_slack_ns,0.04205
+gmm_slice_fast,synth_cells,49483
+gmm_slice_fast,timed_endpoints,56379
+gmm_slice_fast,wire_length_um,513494
 gmm_slice_meco,bench_cycles,18898
 gmm_slice_meco,bench_first_handover_cycles,1309.3
 gmm_slice_meco,bench_frame_scores_per_cycle,0.7966
