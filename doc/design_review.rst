@@ -268,8 +268,9 @@ Runs named in the last column are runs of the top-level testbench
        Logic at fault is cut in the grade's own RTL (``frm_valid`` and
        ``frm_last`` registered with a skid entry, one gate level after
        ``scr_ready``), wire or clock-gate leaves in placement and the tree.
-       Synthesized at 833 ps the paths take 287 to 320 ps, with at least
-       108 ps of slack, so no RTL change was made.
+       Synthesized at 833 ps the paths take 284 to 309 ps at placement, with
+       at least 118 ps of slack, and the worst routed one (``req_valid``)
+       keeps 33 ps in the flow, so no RTL change was made.
      - the grade's first placed and routed runs (decoder inputs against
        428 ps, grade run record); the grade's sign-off ``slack`` and port
        budgets; the locked bench on the grade's sources, reset runs included
@@ -280,8 +281,8 @@ Runs named in the last column are runs of the top-level testbench
        its five stages whatever the tree does.
      - The loop is budgeted as a whole and closed first, by logic structure
        and faster cells, with its SLVT count. Synthesized at 833 ps the
-       loop keeps 528 ps over its five stages in the routed grade, no stage
-       below 84 ps, with 292 SLVT cells among its 7,575, so its logic was
+       loop keeps 526 ps over its five stages in the routed grade, no stage
+       below 53 ps, with 222 SLVT cells among its 7,378, so its logic was
        not changed.
      - the grade's first placed run and each routed run (slack by loop
        stage and the loop's sum, ``make stage-slack``); the grade's sign-off

@@ -27,7 +27,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - core clock, 1.06 GHz
+     - core clock, 1.06 GHz (1.2 GHz for ``gmm_slice_fast``)
    * - ``core_rst_n``
      - in
      - async
@@ -325,6 +325,9 @@ The rounding term ``R`` depends on the level:
    * - ``gmm_slice_meco``
      - 16
      - rounded to nearest, half up (metal-only ECO of release 1.1)
+   * - ``gmm_slice_fast``
+     - 16
+     - rounded to nearest, half up (1.2 GHz grade of release 1.2)
 
 Rounded down, the interpolated correction is never above its exact value, so
 each merge is about half a score unit low on average and a state of 32

@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``gmm_slice`` adds a fourth level, ``gmm_slice_fast``: a
+1.2 GHz grade of the slice for a variant of the chip whose decoder links run
+at 1.2 GHz, in the places of the 1.06 GHz slices on the same chip floorplan.
+The grade has the revised function (the rounded interpolation), is built on
+the updated kit from synthesis on, and is constrained at an 833 ps core clock.
+The three levels of release 1.1 are as released.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The mode tables stand in each level's sign-off configuration, so the grade
+  names its own functional constraints (``constraints/gmm_slice_fast.func.sdc``,
+  833 ps, 25 ps of setup uncertainty, every maximum delay at 833 ps).
+- ``make fast-sources`` copies the revised sources and applies the grade's
+  own patches from ``fast/``, of which there are none: synthesized at
+  833 ps, the unchanged sources met every stage, the log-add loop as a whole
+  and the decoder inputs (grade run record).
+- ``make fast-NAME`` builds any stage or check of the base for the grade in
+  ``build/fast``, with the updated kit's withdrawn cells barred and its layer
+  RC and extraction rules, the outline read from release 1.0's LEF, and the
+  base's floorplan, grid and spare islands.
+- The grade's layout stages pick the port budgets' reference register on
+  extracted or estimated wires, as sign-off does, and build the core tree for
+  the pipeline: without regard to the data paths, evened out, with clock
+  buffers ahead of the two launch gates whose short transfers missed hold.
+  The grade carries 964 tree and 1,099 hold cells against the base's 984 and
+  1,434.
+- ``make fast-check`` holds the grade's final netlist to no withdrawn cell
+  and no spare in use, and its floorplan and spare islands to the base's.
+- The router's own tree build and routed repair are reached through
+  ``tools/layout_hooks.tcl``. The released levels' layouts rebuild to the
+  same DEF and netlist at every stage.
+- The grade's views (``views/fast``) are checked like the others'.
+
+Runs
+~~~~
+
+``make release`` on a clean checkout of ``bc892e1`` (run ``release-3``, 79
+minutes on this machine) built the four levels from the RTL to GDS, ran the
+project's own checks (floorplan and scan targets, implementation and spares,
+scan shift through all eight chains and four-state reset simulation on the
+base and on the grade, the ECOs' and the grade's withdrawn cells, spares and
+placement), the hand-off views and their checks, then the whole sign-off of
+each level with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS gmm_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS gmm_slice_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS gmm_slice_meco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS gmm_slice_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The lock check passed on every level, and every figure that
+``runs/signoff.csv`` records was met again within its tolerance: the released
+levels' figures of run ``signoff-r11-1``, with the mode tables now in each
+level's own configuration, and the grade's of run ``signoff-r12-1`` (setup
++42.1 ps on the 833 ps core clock, hold +5.8 ps on the core clock and +0.9 ps
+on the fabric clock, IR drop 2.29%, 0.956 frame-scores a nanosecond).
+
+Open
+~~~~
+
+Nothing that sign-off judges is open on any level. The base's pending item
+(``clock_tree_hold_cells``) stands as in release 1.1. The grade's thinnest
+figure is the fabric clock's hold at FF, +0.9 ps on a pass-through input.
+The known weaknesses of release 1.1 stand.
+
 Release 1.1
 -----------
 

@@ -118,15 +118,15 @@ propagated):
      - 206.8
      - 180.6
    * - frame buffer
-     - 41.8
+     - 59.0
      - 134.2
      - 82.2
    * - sequencer
-     - 101.7
+     - 113.9
      - 107.0
      - 33.2
    * - score buffer
-     - 64.3
+     - 70.1
      - 95.1
      - 96.4
    * - parameter parser
@@ -195,22 +195,22 @@ block for their internal path and setup:
      - grade routed (``fast-3``)
      - setup arc of the SS model, slowest slew: release 1.1 / grade
    * - ``frm_valid``
-     - 493
+     - 476
      - 291
      - 346
      - 236 / 93
    * - ``frm_last``
-     - 459
+     - 442
      - 294
      - 318
      - 213 / 66
    * - ``req_valid``
-     - 433
+     - 416
      - 309
      - 395 (106 ps of it a hold cell)
      - 195 / 160
    * - ``scr_ready``
-     - 470
+     - 453
      - 284
      - 331 (into a clock-gate enable)
      - 239 / 78
@@ -230,7 +230,7 @@ by hold repair at the tree step for the input's zero minimum delay.
 The remaining levers of the plan (adder architectures by placed slack, LVT on
 the lane and merger arithmetic, SLVT counted after each repair, timing-driven
 placement with compact lane columns) were not needed for setup: synthesis
-chooses the adders for the clock, repair uses SLVT on 1.5 to 1.7% of the cells,
+chooses the adders for the clock, repair uses SLVT on 1.2 to 1.7% of the cells,
 and placement is timing-driven as in the base.
 
 First routed layout and the port budgets' reference register
@@ -380,6 +380,10 @@ wrote the grade's figures to ``signoff.csv``:
    PASS  mutants      2 of 2 items passed
            all: 96.667 % (at least 85); control: 95 % (at least 70)
    SIGNOFF PASS gmm_slice_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``make release`` on a clean checkout of ``bc892e1`` (run ``release-3``)
+rebuilt the grade with the other three levels and met every one of these
+recorded figures again under the release bars.
 
 The two mutants that survive are those of the released levels (the east bank
 pair's extra read, caught only by the project's bank-read check, and the

@@ -441,6 +441,17 @@ changes that its record gives.
      - 0 judged
      - 54,796 and 780 spares
      - 9,374.4 with the spares
+   * - release-3
+     - bc892e1, clean checkout, ``make release``
+     - 4
+     - sign-off of all four levels with the release bars: PASS, PASS, PASS, PASS
+     - +56.4 (ECOs +54.5, grade +42.1)
+     - 0
+     - +3.6 (ECOs +4.7, grade +0.9)
+     - 0
+     - 0
+     - 54,437 (ECOs 54,475, grade 55,576), spares included
+     - 9,286.0 (ECOs 9,282.8, grade 9,374.4)
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
