@@ -42,6 +42,12 @@ The floorplan log and the floorplan check show the macros, the bank row, the
 fences and the pins at the base's places, and the spare islands at the base's
 grid squares.
 
+.. image:: ../doc/images/gmm_slice_fast_placed.png
+   :width: 600
+
+The placed grade (``make fast-picture``): the same placement serves every
+later run of the grade, since the tree and routing changes come after it.
+
 ``make stage-slack`` on the placed grade (placement estimates, ideal clocks)
 and on the routed grade (the flow's extraction with the kit's rules, the tree
 propagated):
@@ -363,6 +369,11 @@ flow, which saw +3.2 ps there, repaired it to its routed margin of 3 ps.
 
 Sign-off
 --------
+
+.. image:: ../doc/images/gmm_slice_fast_routed.png
+   :width: 600
+
+The routed grade of ``fast-3`` (``make fast-routed-picture``).
 
 Run ``signoff-r12-1`` (``signoff run signoff/gmm_slice_fast.toml --record``
 on the layout of ``fast-3``) ended ``SIGNOFF PASS`` with 29 checks passed and
