@@ -80,3 +80,19 @@ figure = "core_aspect_ratio"
 value = "core_width_um / core_height_um"
 min = 1.98
 max = 2.02
+
+# power at the workload, at SS and the signed-off period
+# Cell power leaves out the SRAMs, whose figures rest on their views.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 22.4
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.80
+
+# setup margin kept for later metal-only ECOs
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
