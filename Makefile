@@ -125,8 +125,15 @@ LAYOUT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: floorplan pdn place picture check-floorplan
 
+# Release 1.3's power recovery is the base's: its flops' flavour is timed under the updated kit's layer RC.
+# The grade's make clears both settings.
+FLOW_POWER_PLAN = recovery
+FLOW_MARGIN_KIT_DIR = $(BUILD)/eco/kit
+export FLOW_POWER_PLAN FLOW_MARGIN_KIT_DIR
+recovery = $(filter recovery,$(FLOW_POWER_PLAN))
+
 # a stage's words: the tools' versions, and the settings that a grade gives the flow through its environment
-stage_words = $(layout_versions) $(FLOW_KIT_DIR) $(FLOW_REFERENCE_ON_WIRES) $(FLOW_CLOCK_PLAN)
+stage_words = $(layout_versions) $(FLOW_KIT_DIR) $(FLOW_REFERENCE_ON_WIRES) $(FLOW_CLOCK_PLAN) $(FLOW_POWER_PLAN)
 
 # a stage that fails its checks after writing its database must not leave it behind as done
 .DELETE_ON_ERROR:
@@ -149,8 +156,9 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha256
 	$(call run_layout,pdn)
 
 # global placement, scan stitching and detailed placement run in one session
-$(LAYOUT_DIR)/4_place.sha256: $(LAYOUT_DIR)/2_pdn.odb FORCE
-	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(stage_words))
+$(LAYOUT_DIR)/4_place.sha256: $(LAYOUT_DIR)/2_pdn.odb $(if $(recovery),$(FLOW_MARGIN_KIT_DIR)/withdrawn.txt) FORCE
+	$(call stamp,$(LAYOUT_DIR)/2_pdn.odb $(FUNC_SDC) flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+	  flow/flop_flavour.tcl $(if $(recovery),$(FLOW_MARGIN_KIT_DIR)/setRC.tcl),$(stage_words))
 
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha256
 	$(call run_layout,place)
@@ -294,7 +302,7 @@ $(ECO_DIR)/kit/withdrawn.txt: $(ECO_DIR)/kit.sha256
 
 $(ECO_DIR)/8_eco.sha256: $(ECO_DIR)/kit/withdrawn.txt $(ECO_START).gds FORCE
 	$(call stamp,$(ECO_START).odb $(ECO_START).def $(ECO_START).v $(ECO_DIR)/kit/* $(FUNC_SDC) \
-	  $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/eco.tcl flow/merge_gds.py,$(layout_versions) $(shell klayout -v))
+	  $(SHIFT_SDC) $(ROUTE_SCRIPTS) flow/eco.tcl flow/merge_gds.py,$(layout_versions) $(FLOW_POWER_PLAN) $(shell klayout -v))
 
 $(ECO_DIR)/8_eco.gds: private LAYOUT_DIR = $(ECO_DIR)
 $(ECO_DIR)/8_eco.gds: $(ECO_DIR)/8_eco.sha256
@@ -390,7 +398,7 @@ $(MECO_SYNTH_DIR)/$(TOP).v: $(MECO_SYNTH_DIR)/inputs.sha256
 
 $(MECO_DIR)/9_meco.sha256: $(MECO_START).gds FORCE
 	$(call stamp,$(MECO_START).odb $(MECO_START).def $(MECO_START).v $(ECO_KIT_DIR)/* $(FUNC_SDC) $(SHIFT_SDC) \
-	  $(ROUTE_SCRIPTS) flow/meco.tcl flow/meco_typical.tcl flow/merge_gds.py,$(layout_versions) $(shell klayout -v))
+	  $(ROUTE_SCRIPTS) flow/meco.tcl flow/meco_typical.tcl flow/merge_gds.py,$(layout_versions) $(FLOW_POWER_PLAN) $(shell klayout -v))
 
 $(MECO_DIR)/9_meco.gds: private LAYOUT_DIR = $(MECO_DIR)
 $(MECO_DIR)/9_meco.gds: $(MECO_DIR)/9_meco.sha256
@@ -466,7 +474,7 @@ fast_vars = SYNTH_DIR=$(FAST_DIR)/synth LAYOUT_DIR=$(FAST_DIR)/layout EQUIV_DIR=
   RTL_FILES="$(FAST_RTL_FILES)" FUNC_SDC=$(FAST_FUNC_SDC) SDC_FUNC=$(FAST_FUNC_SDC) \
   SYNTH_WITHDRAWN=$(FAST_KIT_DIR)/withdrawn.txt SYNTH_LAYER_RC=$(FAST_KIT_DIR)/setRC.tcl \
   NETLIST=$(FAST_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(FAST_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE) \
-  SCAN_DIR=$(FAST_DIR)/scan_sim FLOW_REFERENCE_ON_WIRES=1 FLOW_CLOCK_PLAN=pipeline
+  SCAN_DIR=$(FAST_DIR)/scan_sim FLOW_REFERENCE_ON_WIRES=1 FLOW_CLOCK_PLAN=pipeline FLOW_POWER_PLAN= FLOW_MARGIN_KIT_DIR=
 
 # The sources are made first and the grade's make is started after, so that it finds their files.
 .PHONY: fast-stage
@@ -476,6 +484,28 @@ fast-%: FORCE
 
 fast-stage:
 	$(MAKE) $(FAST_GOAL) $(fast_vars)
+
+# The grade stays as released 1.2: its final DEF and netlist must hash as that release's, which
+# make fast-release-hashes wrote from the build of run release-3.
+.PHONY: fast-unchanged fast-unchanged-selftest fast-release-hashes
+FAST_RELEASED = fast/release-1.2.sha256
+FAST_BAD_DIR = $(FAST_DIR)/unchanged_selftest
+
+fast-unchanged:
+	cd $(FAST_DIR)/layout && sha256sum --strict -c $(abspath $(FAST_RELEASED))
+
+fast-release-hashes:
+	cd $(FAST_DIR)/layout && sha256sum 7_final.def 7_final.v > $(abspath $(FAST_RELEASED))
+
+fast-unchanged-selftest:
+	rm -rf $(FAST_BAD_DIR) && mkdir -p $(FAST_BAD_DIR)
+	cp $(FAST_DIR)/layout/7_final.v $(FAST_BAD_DIR)/
+	sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_R /' $(FAST_DIR)/layout/7_final.def > $(FAST_BAD_DIR)/7_final.def
+	test "$$(diff $(FAST_DIR)/layout/7_final.def $(FAST_BAD_DIR)/7_final.def | grep -c '^>')" = 1
+	if cd $(FAST_BAD_DIR) && sha256sum --strict -c $(abspath $(FAST_RELEASED)); then \
+	  echo "unchanged: the comparison passed a changed DEF"; exit 1; \
+	fi
+	@echo "unchanged selftest: one flop of another flavour failed the comparison"
 
 # the four-state reset runs of the bench on the grade's sources, at its period
 .PHONY: fast-reset-sim fast-check
@@ -611,6 +641,7 @@ signoff: final routed-picture spare-picture
 	$(MAKE) eco eco-picture
 	$(MAKE) meco meco-picture meco-synth
 	$(MAKE) fast-final
+	$(MAKE) fast-unchanged
 	$(MAKE) fast-picture fast-routed-picture
 	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check meco-check
 	$(MAKE) fast-check-floorplan
@@ -658,6 +689,34 @@ check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
 	  grep -A1 '^FAIL spares' $(IMPLEMENTATION_BAD_DIR)/$$case.txt | sed "s/^/$$case: /"; \
 	  grep -q '^FAIL spares' $(IMPLEMENTATION_BAD_DIR)/$$case.txt || exit 1; \
 	done
+
+# standard-cell power by class, unit and flavour, from the sign-off runs of the base's levels
+POWER_RUNS ?= $(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP)_eco $(BUILD)/signoff/$(TOP)_meco
+POWER_MODELS = $(KIT_CELL_MODELS) sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
+POWER_SPLIT ?= $(BUILD)/power_split.rst
+POWER_SPLIT_BAD_DIR ?= $(BUILD)/power_split_selftest
+
+.PHONY: power-split power-split-selftest
+
+power-split:
+	python3 scripts/power_split.py $(POWER_RUNS) $(if $(POWER_BEFORE),--compare $(POWER_BEFORE)) \
+	  --models $(POWER_MODELS) --out $(POWER_SPLIT)
+
+power-split-selftest:
+	rm -rf $(POWER_SPLIT_BAD_DIR) && mkdir -p $(POWER_SPLIT_BAD_DIR)
+	python3 scripts/power_split.py $(firstword $(POWER_RUNS)) --models $(POWER_MODELS) \
+	  --out $(POWER_SPLIT_BAD_DIR)/intact.rst > $(POWER_SPLIT_BAD_DIR)/intact.log
+	python3 scripts/break_power_split.py $(firstword $(POWER_RUNS)) $(POWER_SPLIT_BAD_DIR)
+	for run in $(POWER_SPLIT_BAD_DIR)/*/; do \
+	  case=$$(basename $$run); \
+	  if python3 scripts/power_split.py $$run --models $(POWER_MODELS) --out $(POWER_SPLIT_BAD_DIR)/$$case.rst \
+	    > $(POWER_SPLIT_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "$$case: the power split passed a broken run"; exit 1; \
+	  fi; \
+	  grep -m1 '^error' $(POWER_SPLIT_BAD_DIR)/$$case.log | sed "s/^/$$case: /"; \
+	  grep -qx 'POWER SPLIT FAIL' $(POWER_SPLIT_BAD_DIR)/$$case.log || exit 1; \
+	done
+	@echo "power split selftest: every broken copy failed"
 
 # hand-off views
 # Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.

@@ -303,6 +303,15 @@ global_route -end_incremental -congestion_report_file $build_dir/8_eco.congestio
 # frozen layout, so its hold margin is smaller than the route stage's, which works on estimates.
 set eco_hold_margin 5
 set eco_rounds 3
+
+# Under the recovery plan setup is repaired up to a margin for later metal-only ECOs, and not only below zero.
+# The stage's extraction read setup within 7 ps of sign-off's, on the safe side, in release 1.1.
+set eco_setup_margin 0
+set eco_setup_args {}
+if {$power_plan eq "recovery"} {
+  set eco_setup_margin 22
+  set eco_setup_args [list -setup_margin $eco_setup_margin]
+}
 set routed_states $start_nets
 for {set round 1} {1} {incr round} {
   dict for {name net} [changed_nets $routed_states] {
@@ -317,13 +326,14 @@ for {set round 1} {1} {incr round} {
   set figures [dict get $phases "round $round, routed"]
   set electrical [electrical_violations]
   set worst [tcl::mathfunc::min {*}[lmap key {"setup func" "setup shift" "hold func" "hold shift"} {dict get $figures $key}]]
+  set setup_worst [tcl::mathfunc::min [dict get $figures "setup func"] [dict get $figures "setup shift"]]
   puts "round $round: worst slack [format %.1f $worst] ps, $electrical slew, load and fanout violations"
-  if {($worst >= 0 && $electrical == 0) || $round == $eco_rounds} {
+  if {($worst >= 0 && $setup_worst >= $eco_setup_margin && $electrical == 0) || $round == $eco_rounds} {
     break
   }
   repair_design
-  if {[dict get $figures "setup func"] < 0 || [dict get $figures "setup shift"] < 0} {
-    repair_timing -setup
+  if {$setup_worst < $eco_setup_margin} {
+    repair_timing -setup {*}$eco_setup_args
   }
   if {[dict get $figures "hold func"] < $eco_hold_margin || [dict get $figures "hold shift"] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin

@@ -24,6 +24,10 @@ foreach blockage [$block getBlockages] {
 source [file dirname [info script]]/scan_stitch.tcl
 global_connect
 
+if {$power_plan eq "recovery"} {
+  source [file dirname [info script]]/flop_flavour.tcl
+}
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -56,10 +56,10 @@ proc read_modes {} {
 }
 
 # The port budgets' reference register is picked when the constraints are read, from the arrivals of that
-# moment. With FLOW_REFERENCE_ON_WIRES set, a stage first estimates or extracts its wires, so that the pick
-# is the one sign-off makes on the extracted layout and not one made on cell delays alone.
+# moment. With FLOW_REFERENCE_ON_WIRES set, or under the recovery plan, a stage first estimates or extracts its
+# wires, so that the pick is the one sign-off makes on the extracted layout and not one made on cell delays alone.
 proc wires_before_modes {kind} {
-  if {![info exists ::env(FLOW_REFERENCE_ON_WIRES)]} {
+  if {![info exists ::env(FLOW_REFERENCE_ON_WIRES)] && $::power_plan ne "recovery"} {
     return
   }
   source $::layer_rc
@@ -150,6 +150,10 @@ set gate_skew_setup_floor 40
 # only the ends that miss their margin.
 set hold_margin -0.5
 set routed_hold_margin 3
+# With the pipeline tree on the base, sign-off read a pass-through input's hold 2.5 ps under the flow's figure.
+if {$power_plan eq "recovery"} {
+  set routed_hold_margin 6
+}
 # The platform bars every xp cell, and with it the delay cells, so hold repair strung two or three BUFx2
 # where one HB4xp67 does. Hold repair alone may take them.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

@@ -34,6 +34,20 @@ if {[info exists ::env(FLOW_CLOCK_PLAN)]} {
   set clock_plan $::env(FLOW_CLOCK_PLAN)
 }
 
+# power plan
+# The base recovers power (FLOW_POWER_PLAN=recovery): flops to RVT by slack at placement, the tree planned for
+# the pipeline, and margins kept under the updated kit's wires. Without the setting the flow is release 1.2's.
+set power_plan released
+if {[info exists ::env(FLOW_POWER_PLAN)]} {
+  set power_plan $::env(FLOW_POWER_PLAN)
+}
+if {$power_plan eq "recovery"} {
+  if {![info exists ::env(FLOW_CLOCK_PLAN)]} {
+    set clock_plan pipeline
+  }
+  set flavour_layer_rc $::env(FLOW_MARGIN_KIT_DIR)/setRC.tcl
+}
+
 # views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -142,6 +156,10 @@ set mesh_pitch 21.6
 
 # placement
 set place_density 0.60
+# RVT flops keep this setup slack on the placement under the updated kit's layer RC, which read 15 ps better
+# than the routed layout in release 1.1, and none is tried whose slack lies under the margin and the cost
+set flavour_margin 45
+set flavour_cost 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 
