@@ -8,21 +8,22 @@ gmm_slice,bench_frame_set_latency_cycles,689.3
 gmm_slice,bench_frames_per_fetch,4
 gmm_slice,bench_workload_end_ns,17536
 gmm_slice,bench_workload_start_ns,376.391
-gmm_slice,cell_area_um2,9286.05
+gmm_slice,cell_area_um2,9153.46
+gmm_slice,cell_power_mw,20.6542
 gmm_slice,core_area_um2,33034.8
 gmm_slice,core_aspect_ratio,2
 gmm_slice,die_area_um2,33872.3
 gmm_slice,excepted_endpoints,817
 gmm_slice,exceptions,10
-gmm_slice,hold_slack_ns,0.003597
+gmm_slice,hold_slack_ns,0.004555
 gmm_slice,max_delays_ns,0.943
 gmm_slice,period_ns,0.943
-gmm_slice,power_mw,78.9736
+gmm_slice,power_mw,76.7535
 gmm_slice,scoring_efficiency,0.99575
-gmm_slice,setup_slack_ns,0.056352
+gmm_slice,setup_slack_ns,0.054288
 gmm_slice,synth_cells,47602
 gmm_slice,timed_endpoints,56379
-gmm_slice,wire_length_um,497493
+gmm_slice,wire_length_um,493908
 gmm_slice_eco,bench_cycles,18898
 gmm_slice_eco,bench_first_handover_cycles,1309.3
 gmm_slice_eco,bench_frame_scores_per_cycle,0.7966
@@ -32,21 +33,22 @@ gmm_slice_eco,bench_frame_set_latency_cycles,689.3
 gmm_slice_eco,bench_frames_per_fetch,4
 gmm_slice_eco,bench_workload_end_ns,17536
 gmm_slice_eco,bench_workload_start_ns,376.391
-gmm_slice_eco,cell_area_um2,9282.81
+gmm_slice_eco,cell_area_um2,9150.23
+gmm_slice_eco,cell_power_mw,20.9714
 gmm_slice_eco,core_area_um2,33034.8
 gmm_slice_eco,core_aspect_ratio,2
 gmm_slice_eco,die_area_um2,33872.3
 gmm_slice_eco,excepted_endpoints,817
 gmm_slice_eco,exceptions,10
-gmm_slice_eco,hold_slack_ns,0.004725
+gmm_slice_eco,hold_slack_ns,0.005503
 gmm_slice_eco,max_delays_ns,0.943
 gmm_slice_eco,period_ns,0.943
-gmm_slice_eco,power_mw,79.3262
+gmm_slice_eco,power_mw,77.0926
 gmm_slice_eco,scoring_efficiency,0.99575
-gmm_slice_eco,setup_slack_ns,0.054483
+gmm_slice_eco,setup_slack_ns,0.052437
 gmm_slice_eco,synth_cells,47602
 gmm_slice_eco,timed_endpoints,56379
-gmm_slice_eco,wire_length_um,497564
+gmm_slice_eco,wire_length_um,493979
 gmm_slice_fast,bench_cycles,18951
 gmm_slice_fast,bench_first_handover_cycles,1309.2
 gmm_slice_fast,bench_frame_scores_per_cycle,0.7966
@@ -81,18 +83,19 @@ gmm_slice_meco,bench_frame_set_latency_cycles,689.3
 gmm_slice_meco,bench_frames_per_fetch,4
 gmm_slice_meco,bench_workload_end_ns,17536
 gmm_slice_meco,bench_workload_start_ns,376.391
-gmm_slice_meco,cell_area_um2,9282.81
+gmm_slice_meco,cell_area_um2,9150.23
+gmm_slice_meco,cell_power_mw,20.972
 gmm_slice_meco,core_area_um2,33034.8
 gmm_slice_meco,core_aspect_ratio,2
 gmm_slice_meco,die_area_um2,33872.3
 gmm_slice_meco,excepted_endpoints,817
 gmm_slice_meco,exceptions,10
-gmm_slice_meco,hold_slack_ns,0.004725
+gmm_slice_meco,hold_slack_ns,0.005503
 gmm_slice_meco,max_delays_ns,0.943
 gmm_slice_meco,period_ns,0.943
-gmm_slice_meco,power_mw,79.3268
+gmm_slice_meco,power_mw,77.0932
 gmm_slice_meco,scoring_efficiency,0.99575
-gmm_slice_meco,setup_slack_ns,0.054524
+gmm_slice_meco,setup_slack_ns,0.052437
 gmm_slice_meco,synth_cells,47602
 gmm_slice_meco,timed_endpoints,56379
-gmm_slice_meco,wire_length_um,497633
+gmm_slice_meco,wire_length_um,494046
