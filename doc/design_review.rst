@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
 S1 to S5, and a review of the first signed-off layout added L1 to L7, and a review of the
-release 1.1 plan added E1 to E4, and a review of the release 1.2 plan added F1
-to F5. Every
+release 1.1 plan added E1 to E4, a review of the release 1.2 plan added F1
+to F5, and a review of the release 1.3 plan added P1 to P5. Every
 case below failed on the plan or the layout as first written. The table
 gives the fix that the design carries and the test or run that covers it.
 Runs named in the last column are runs of the top-level testbench
@@ -315,3 +315,57 @@ Runs named in the last column are runs of the top-level testbench
      - The locked limits set ``max_delay_ns = 0.833``, and the grade's
        constraints bound every maximum delay at 833 ps.
      - the grade's sign-off ``sdc`` item and its recorded ``max_delays_ns``
+   * - P1
+     - high
+     - Recovery brings a path to +20 ps on the base, the kit update costs
+       up to 24.5 ps on single core stages, and the kit-update stage
+       repairs setup only below zero, so both ECO levels fail a 20 ps floor.
+     - The flops' flavour is chosen on the placement under the updated
+       kit's layer RC with a 45 ps margin, and each lever is timed with the
+       updated kit's extraction by the kit-update stage built on it. Under
+       the recovery plan that stage repairs setup up to 22 ps. The eight
+       merger carry paths keep their slack through the metal-only ECO.
+     - the kit-update ECO stage's ``frozen, C +10%`` column for each lever
+       (power recovery run record); ``setup_slack_ns`` goal in the three
+       sign-offs of ``signoff-r13-1``; the metal-only ECO record's
+       changed-path slack
+   * - P2
+     - high
+     - The grade shares the synthesis script, settings, tree, repair and
+       route scripts, so a change of the flow for the base rebuilds the
+       grade differently.
+     - Every change of release 1.3 sits behind ``FLOW_POWER_PLAN``, whose
+       default is release 1.2's flow. The base's rules set it and the
+       grade's make clears it.
+     - ``make fast-unchanged`` in ``make signoff``, comparing the grade's
+       final DEF and netlist with release 1.2's by sha256, with its
+       self-test; the grade's sign-off with the record check in
+       ``make release``
+   * - P3
+     - medium
+     - A shared bound of 22.0 mW asks the kit-update ECO for 1.20 mW, more
+       than the levers were expected to give.
+     - The bound is 22.4 mW at every level, and leakage at most 1.80 mW.
+     - ``cell_power_mw`` and ``leakage_power_mw`` goals in the three
+       sign-offs of ``signoff-r13-1``; the power split by class, unit and
+       flavour against release 1.1's (``make power-split``)
+   * - P4
+     - medium
+     - Swapping clock gates by their own slack takes the pass-through's
+       data gate to RVT, moves every flop behind it and the port
+       registers, and adds hold cells.
+     - Only scan flops change flavour, after global placement and before
+       the tree and hold repair. Clock gates, lockup latches and tree cells
+       keep LVT, and layout bars the RVT scan flops from every repair.
+     - the implementation check's port registers (within 14.4 ps of the
+       mean at SS); hold at FF in both modes in sign-off; tree and hold
+       cells after each lever (power recovery run record)
+   * - P5
+     - medium
+     - A tree sized to the kit's 60 ps clock-pin slew at TT on the base
+       exceeds it at the ECO levels, whose tree is frozen while M1 to M7
+       capacitance rises 10%.
+     - The base's clock-pin slew stays at most 54 ps at TT, and the slews
+       are read at the ECO levels before the tree is taken.
+     - sign-off's ``clock_slew_ps`` at the three levels of
+       ``signoff-r13-1``; the slew row of the power recovery run record

@@ -514,41 +514,67 @@ The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh,
 M8. Signals use M1 to M7 only. The static drop limit of 3% of 0.63 V at SS is
 the block's share, and the chip's own grid adds its drop on top.
 
-The figures below are those of sign-off run ``signoff-f4-2``, named as in
-that run's report. Power is that of the testbench's
-workload run in functional mode at SS, the sign-off power corner, with
-activity from a simulation without cell delays, so glitch power is left out.
-The macros' power rests only on their Liberty and on the macro power set in
-the sign-off limits, so every figure that includes it is an estimate.
+The figures below are those of sign-off run ``signoff-r13-1`` on each level
+of release 1.3, named as in that run's reports. Power is that of the
+testbench's workload run in functional mode at SS, the sign-off power corner,
+with activity from a simulation without cell delays, so glitch power is left
+out. The macros' power rests only on their Liberty and on the macro power set
+in the sign-off limits, so every figure that includes it is an estimate. Cell
+power is ``power_mw`` less ``macro_power_mw``, which the chip's budget for
+eight slices takes from the metal-only ECO level.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - ``gmm_slice``
+     - ``gmm_slice_eco``
+     - ``gmm_slice_meco``
      - meaning
    * - ``power_mw``
-     - 78.4 mW
+     - 76.75 mW
+     - 77.09 mW
+     - 77.09 mW
      - total over the workload of 17.2 us
    * - ``macro_power_mw``
-     - 56.1 mW
+     - 56.10 mW
+     - 56.12 mW
+     - 56.12 mW
      - the eleven SRAM macros (estimate)
+   * - cell power
+     - 20.65 mW
+     - 20.97 mW
+     - 20.97 mW
+     - standard cells, at most 22.4 mW (release 1.1: 22.87, 23.20, 23.20)
    * - ``sequential_power_mw``
-     - 12.5 mW
+     - 11.22 mW
+     - 11.28 mW
+     - 11.28 mW
      - flops, latches and clock gates
    * - ``combinational_power_mw``
-     - 5.7 mW
-     - logic
+     - 5.79 mW
+     - 5.96 mW
+     - 5.96 mW
+     - logic and buffers
    * - ``clock_power_mw``
-     - 4.2 mW
+     - 3.64 mW
+     - 3.73 mW
+     - 3.73 mW
      - clock trees
    * - ``leakage_power_mw``
-     - 1.9 mW
-     - leakage at SS, part of the four figures above
+     - 1.62 mW
+     - 1.62 mW
+     - 1.62 mW
+     - leakage at SS, 1.42 mW of it the macros', at most 1.80 mW
    * - ``ir_drop_pct``
      - 2.02%
-     - worst static drop (12.7 mV on ``VSS``, 9.65 mV on ``VDD``), with each
-       net fed at its M9 pin shapes (estimate)
+     - 2.02%
+     - 2.02%
+     - worst static drop, with each net fed at its M9 pin shapes (estimate)
+
+The split by class, unit and flavour of each level against release 1.1's is
+in the power recovery run record (``make power-split``). The grade's power
+is that of release 1.2 (89.40 mW, 25.67 mW of it the cells').
 
 Scan
 ----

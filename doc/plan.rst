@@ -451,3 +451,59 @@ capacitance. The grade's layout stages pick the port budgets' reference
 register on the stage's wires, as sign-off does. Each level names its own
 modes in its sign-off configuration, since included files add up and none
 can override another.
+
+Release 1.3
+-----------
+
+Release 1.3 revises the base for power by implementation alone, since the
+chip's budget for eight slices needs less standard-cell power and leakage
+from the slice that ships, the metal-only ECO level on the updated kit. The
+RTL, function, outline, pins, macros, floorplan, fences, spare islands, scan
+chains and clock gates stay, and so does every earlier target. The two ECO
+levels are rebuilt on the revised base by their scripted stages, and the
+1.2 GHz grade stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - start
+     - what changes
+   * - ``gmm_slice``
+     - the RTL of release 1.0
+     - threshold voltage, sizing, buffering, clock tree and hold repair
+   * - ``gmm_slice_eco``
+     - the routed revised base
+     - rebuilt by its stage, which repairs setup up to the 20 ps margin; its
+       list of removed cells and frozen exceptions generated again
+   * - ``gmm_slice_meco``
+     - the routed ``gmm_slice_eco``
+     - the rounded interpolation landed again from the nearest free spares
+   * - ``gmm_slice_fast``
+     - unchanged
+     - none; its layout rebuilds to release 1.2's DEF and netlist
+
+At every base level, at the workload, at SS and the signed-off period, cell
+power (``power_mw`` less ``macro_power_mw``) is at most 22.4 mW, leakage at
+most 1.80 mW, and setup slack at least 20 ps in every mode and corner. The
+base keeps at most 1,795 clock-tree and hold cells, release 1.0's count, and a
+clock-pin slew of at most 54 ps at TT, so that the frozen tree stays under the
+kit's 60 ps at the ECO levels' 10% higher capacitance.
+
+The lane array's 5,196 flops are busy through 99.6% of the workload, so
+clock gating saves little, and the levers are the flops' and the tree's energy
+a cycle, sizing and leakage. An RVT scan flop takes about 5% less clock energy
+than an LVT one and leaks about a seventh as much, in the same footprint, for
+about 23 ps of clock-to-output and 11 ps of setup. The flops' flavour is
+chosen before the tree and hold repair, since a slower launch removes hold
+cells and a swap after routing removes none. Clock gates and tree cells stay
+LVT, because a slower clock gate shifts every flop behind it and the port
+registers. Every step is timed with the updated kit's wires as well as the
+base's, and stops at 20 ps there. The eight merger carry paths that the
+metal-only ECO rewires keep 60 ps under the raised capacitance.
+
+Every change sits behind one flow setting, ``FLOW_POWER_PLAN``, whose default
+is release 1.2's flow. The base's rules set it and the grade's do not, and
+``make signoff`` compares the grade's final DEF and netlist with release
+1.2's by hash.

@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``gmm_slice`` revises the base for power by implementation
+alone and rebuilds the kit-update and metal-only ECOs on it. The RTL, function,
+outline, pins, floorplan and spare islands of every level are those of
+release 1.2, and the 1.2 GHz grade is as released: its final DEF and netlist
+hash as release 1.2's.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flow setting ``FLOW_POWER_PLAN=recovery``, set by the base's rules and
+  cleared by the grade's make, carries every change below. Without it the
+  flow is release 1.2's.
+- The flops take RVT after global placement where every path through them
+  keeps 45 ps on the placement under the updated kit's layer RC; 12,816 of
+  13,331 scan flops did. Clock gates, lockup latches and tree cells stay LVT.
+- The base's core tree is planned for the pipeline, as the grade's is. Tree
+  and hold cells fell from 2,418 to 1,330, which closes the project's pending
+  item ``clock_tree_hold_cells`` (release 1.0 had 1,795).
+- The routed hold margin is 6 ps, since sign-off read a pass-through input's
+  hold 2.5 ps under the flow's figure with the new tree.
+- The kit-update ECO stage repairs setup up to 22 ps and not only below zero.
+  On this base it needed no setup repair (+48.0 ps under the updated kit's
+  extraction). Its list of removed cells, generated again, is unchanged.
+- ``make power-split`` splits sign-off's power by class, unit and flavour,
+  and ``make fast-unchanged`` holds the grade to release 1.2's hashes.
+
+Figures
+~~~~~~~
+
+Run ``signoff-r13-1`` on the layouts of commit ``c66a019`` (power recovery
+run record); release 1.1's figures in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``gmm_slice``
+     - ``gmm_slice_eco``
+     - ``gmm_slice_meco``
+   * - cell power, at most 22.4 mW
+     - 20.65 (22.87)
+     - 20.97 (23.20)
+     - 20.97 (23.20)
+   * - leakage, at most 1.80 mW
+     - 1.62 (1.89)
+     - 1.62 (1.89)
+     - 1.62 (1.89)
+   * - setup at SS, at least 20 ps
+     - +54.3 (+56.4)
+     - +52.4 (+54.5)
+     - +52.4 (+54.5)
+   * - hold at FF
+     - +4.6 (+3.6)
+     - +5.5 (+4.7)
+     - +5.5 (+4.7)
+   * - clock-pin slew at TT
+     - 47.5 ps (33.3)
+     - 48.3 ps (34.8)
+     - 48.3 ps (34.8)
+   * - clock-tree and hold cells
+     - 1,330 (2,418)
+     - 1,330
+     - 1,330
+
+Known limits
+~~~~~~~~~~~~
+
+- Sizing gave nothing measurable: power recovery on the global routes without
+  a price on power traded only area (1.7 um2), and was not kept. Logic is not
+  swapped to RVT after routing.
+- The fabric domain's setup on the base fell from +301.6 to +244.8 ps with
+  its flops at RVT, and the core's setup (+54.3 ps) is that of release 1.1.
+- The 561 input ports keep their delay cells as in release 1.1.
+
 Release 1.2
 -----------
 

@@ -452,6 +452,83 @@ changes that its record gives.
      - 0
      - 54,437 (ECOs 54,475, grade 55,576), spares included
      - 9,286.0 (ECOs 9,282.8, grade 9,374.4)
+   * - power-1
+     - c66a019 with ``FLOW_CLOCK_PLAN=released`` and the routed hold margin at 3 ps: flops to RVT by slack, the released tree
+     - 4
+     - GDS
+     - +106.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 53,067 and 780 spares
+     - 9,148.9
+   * - power-2
+     - c66a019 with the routed hold margin at 3 ps: flops to RVT and the pipeline tree
+     - 4
+     - GDS
+     - +50.1
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 52,240 and 780 spares
+     - 9,060.6
+   * - power-3
+     - c66a019 with power recovery on the global routes (taken out again)
+     - 4
+     - GDS
+     - +49.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 52,220 and 780 spares
+     - 9,059.4
+   * - power-4
+     - c66a019, the recovered base (``make final``)
+     - 4
+     - GDS
+     - +50.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 52,244 and 780 spares
+     - 9,060.7
+   * - eco-r13-1
+     - c66a019, kit-update ECO on ``power-4`` (``make eco``)
+     - 4
+     - kit-update ECO
+     - +48.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 52,282 and 780 spares
+     - 9,057.5
+   * - meco-r13-1
+     - c66a019, metal-only ECO on ``eco-r13-1`` (``make meco``)
+     - 4
+     - metal-only ECO
+     - +48.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 52,282 and 780 spares
+     - 9,057.5
+   * - signoff-r13-1
+     - c66a019, whole sign-off of the three base levels on the layouts of ``power-4``, ``eco-r13-1`` and ``meco-r13-1``, with ``--record``
+     - 4
+     - sign-off of ``gmm_slice``, ``gmm_slice_eco``, ``gmm_slice_meco``: PASS, PASS, PASS
+     - +54.3 (ECOs +52.4)
+     - 0
+     - +4.6 (ECOs +5.5)
+     - 0
+     - 0 judged
+     - 53,029 (ECOs 53,067), spares included
+     - 9,153.5 (ECOs 9,150.2) with the spares
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -461,9 +538,10 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``meco.rst`` (``meco-1``), ``spare_cells.rst`` (``spares-1``),
 ``rounded_interpolation.rst`` (the revised bench on both RTLs),
 ``fast_clock_tree.rst`` (``fast-tree-0`` to ``fast-tree-4``),
-``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
+``power_recovery.rst`` (``power-1`` to ``power-4``, ``eco-r13-1``,
+``meco-r13-1`` and ``signoff-r13-1``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
 layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
-figures of the three released levels from ``signoff-r11-1`` and those of the
+figures of the three base levels from ``signoff-r13-1`` and those of the
 grade from ``signoff-r12-1``, which the record check compares later runs
 with. Trials
 ``route-f4-4c`` and ``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
