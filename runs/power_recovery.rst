@@ -165,7 +165,7 @@ is 6 ps under the recovery plan, and the hold cells rose by 4.
 ``power-3`` added ``repair_timing -recover_power`` on the global routes with
 a 35 ps setup margin under the updated kit's layer RC. It rebuilt 65 cones of
 logic and removed 21 cells, 1.7 um2, for no measurable gain: with no price on
-power the repair trades only area, and the logic was already 90% RVT from
+power the repair trades only area, and most logic was already RVT from
 synthesis. The step was taken out again, and the sizing lever was not pursued
 further, since the two levers before it met every target with room.
 
@@ -176,12 +176,12 @@ Run ``power-4`` is ``make final``, ``make eco`` and ``make meco`` at commit
 ``c66a019``: the flops' flavour and the pipeline tree of ``power-2``, with
 the 6 ps routed hold margin. The kit-update ECO (``eco-r13-1``) read setup at
 +48.0 ps under the updated kit's extraction, so its repair up to the 22 ps
-margin did not act; it removed, added and resized the same cells as in
-release 1.1 (38, 76 and 247), and its generated list of removed cells came
-out unchanged. On a scratch copy of the stage with a 60 ps margin the repair
+margin did not act. It removed and added as many cells as in release 1.1
+(38 and 76) and resized 247 (252), and its generated list of removed cells
+came out unchanged. On a scratch copy of the stage with a 60 ps margin the repair
 took setup from +48.0 to +59.3 and then +60.0 ps in two rounds, which shows
 the branch at work. The metal-only ECO (``meco-r13-1``) took the same four
-spares as in release 1.1:
+spares as in release 1.1, whose distances were 0.8, 13.2, 11.4 and 3.8 um:
 
 ::
 
