@@ -5,7 +5,9 @@ Release 1.3
 -----------
 
 Release 1.3 of ``gmm_slice`` revises the base for power by implementation
-alone and rebuilds the kit-update and metal-only ECOs on it. The RTL, function,
+alone and rebuilds the kit-update and metal-only ECOs on it. It is ``make
+release`` on a clean checkout of ``cadaa35`` (run ``release-4``), which ended
+``SIGNOFF PASS`` on all four levels with the release bars. The RTL, function,
 outline, pins, floorplan and spare islands of every level are those of
 release 1.2, and the 1.2 GHz grade is as released: its final DEF and netlist
 hash as release 1.2's.

@@ -271,6 +271,12 @@ kit-update and metal-only ECO checks, and the views' checks (LEF against
 release 1.0's, SS and FF models against flat timing, two abutted copies).
 Every self-test of these checks failed its broken copy on the same build.
 
+``make release`` on a clean checkout of ``cadaa35`` (run ``release-4``)
+rebuilt the four levels, found the grade's final DEF and netlist equal to
+release 1.2's, and ended ``SIGNOFF PASS`` on each with the release bars and
+every figure of ``signoff-r13-1`` met again (``record`` 27 of 27 on each
+level).
+
 Not checked
 -----------
 

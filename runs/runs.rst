@@ -529,6 +529,17 @@ changes that its record gives.
      - 0 judged
      - 53,029 (ECOs 53,067), spares included
      - 9,153.5 (ECOs 9,150.2) with the spares
+   * - release-4
+     - cadaa35, clean checkout, ``make release``
+     - 4
+     - sign-off of all four levels with the release bars: PASS, PASS, PASS, PASS
+     - +54.3 (ECOs +52.4, grade +42.0)
+     - 0
+     - +4.6 (ECOs +5.5, grade +0.9)
+     - 0
+     - 0
+     - 53,029 (ECOs 53,067, grade 55,581), spares included
+     - 9,153.5 (ECOs 9,150.2, grade 9,374.4)
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -539,7 +550,7 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``rounded_interpolation.rst`` (the revised bench on both RTLs),
 ``fast_clock_tree.rst`` (``fast-tree-0`` to ``fast-tree-4``),
 ``power_recovery.rst`` (``power-1`` to ``power-4``, ``eco-r13-1``,
-``meco-r13-1`` and ``signoff-r13-1``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
+``meco-r13-1``, ``signoff-r13-1`` and ``release-4``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
 layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
 figures of the three base levels from ``signoff-r13-1`` and those of the
 grade from ``signoff-r12-1``, which the record check compares later runs
