@@ -33,7 +33,14 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $flavours {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_64x256.lef]
+# SYNTH_MACROS names the level's macros
+set macros {fakeram_256x64 fakeram7_64x256}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macros $::env(SYNTH_MACROS)
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
 if {[info exists ::env(SYNTH_LAYER_RC)] && $::env(SYNTH_LAYER_RC) ne ""} {
   source $::env(SYNTH_LAYER_RC)
 } else {

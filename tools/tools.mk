@@ -11,7 +11,7 @@ EQUIV_SCRIPTS = tools/eqcheck.yaml tools/drop_outputs.py
 # SYNTH_WITHDRAWN and SYNTH_LAYER_RC name a kit update's withdrawn cells and layer RC, where it applies.
 define synthesize
 	rm -rf $(1)/stages
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_LIBERTY="$(SS_LIBERTY)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_LIBERTY="$(SS_LIBERTY)" SYNTH_MACROS="$(MACROS)" \
 	  SYNTH_WITHDRAWN=$(SYNTH_WITHDRAWN) SYNTH_LAYER_RC=$(SYNTH_LAYER_RC) \
 	  $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }
