@@ -16,6 +16,9 @@ def main():
                         help="a clock's period in the copy, given again for each clock")
     parser.add_argument("--plusarg", action="append", default=[], help="added to every run of the bench")
     parser.add_argument("--sdc", help="the copy's functional constraints")
+    parser.add_argument("--add-file", action="append", default=[], metavar="PATH",
+                        help="a source file of the copy's own, in the copy's folder, added in name order")
+    parser.add_argument("--macro", action="append", default=[], help="a macro of the copy's own")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -28,7 +31,18 @@ def main():
             sys.exit(f"{target} is missing from the copy")
         return target
 
-    design["files"] = [moved(path) for path in design["files"]]
+    files = [moved(path) for path in design["files"]]
+    for path in args.add_file:
+        added = moved(path)
+        if added in files:
+            sys.exit(f"{added} is already a source")
+        files.append(added)
+    # the package first, the rest in name order, as the base lists them
+    design["files"] = files[:1] + sorted(files[1:]) if args.add_file else files
+    for macro in args.macro:
+        if macro in design["macros"]:
+            sys.exit(f"{macro} is already a macro")
+        design["macros"].append(macro)
     design["model"] = moved(design["model"])
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
