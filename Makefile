@@ -15,6 +15,10 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST = $(LAYOUT_DIR)/4_place.v
 PLACED_DEF = $(LAYOUT_DIR)/4_place.def
 
+# macros of the level, and the project's models of them
+MACROS = fakeram_256x64 fakeram7_64x256
+MACRO_MODELS = sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
+
 # slow corner libraries, flops' flavour first and the macros last
 ASAP7_LIB = $(PLATFORM_DIR)/lib/NLDM
 vt_name = $(patsubst L,LVT,$(patsubst R,RVT,$(patsubst SL,SLVT,$(1))))
@@ -24,7 +28,7 @@ ss_liberty = $(strip $(foreach vt,$(call vt_name,$(1)), \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-  $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_64x256.lib)
+  $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib))
 SS_LIBERTY = $(call ss_liberty,$(SYNTH_VT))
 # layout repair may take any flavour
 EQUIV_LIBERTY = $(call ss_liberty,L R SL)
@@ -97,8 +101,8 @@ early-eco: $(SYNTH_NETLIST) kit
 early-meco: meco-synth kit
 	signoff run signoff/$(TOP)_meco.toml --early $(MECO_SYNTH_DIR)/$(TOP).v --out $(BUILD)/signoff/$(TOP)_meco.early
 
-# continuous integration: sources and bench of the base, of the revised function and of the 1.2 GHz grade,
-# the flow through placement, equivalence and constraints
+# continuous integration: sources and bench of the base, of the revised function, of the 1.2 GHz grade and of
+# the derivative, the flow through placement, equivalence and constraints
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP).ci
 	$(MAKE) kit meco-sources
@@ -113,6 +117,13 @@ ci:
 	$(MAKE) fast-check-floorplan
 	$(MAKE) fast-equiv-placed
 	$(MAKE) fast-early
+	$(MAKE) wide-sources
+	signoff run signoff/$(TOP)_wide.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP)_wide.ci
+	$(MAKE) wide-read-check-selftest
+	$(MAKE) wide-place
+	$(MAKE) wide-check-floorplan
+	$(MAKE) wide-equiv-placed
+	$(MAKE) wide-early
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
@@ -121,7 +132,7 @@ clean-synth:
 # Each stage reads the last one's database from $(LAYOUT_DIR) and writes its own .odb and .def there.
 LAYOUT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 .PHONY: floorplan pdn place picture check-floorplan
 
@@ -133,7 +144,8 @@ export FLOW_POWER_PLAN FLOW_MARGIN_KIT_DIR
 recovery = $(filter recovery,$(FLOW_POWER_PLAN))
 
 # a stage's words: the tools' versions, and the settings that a grade gives the flow through its environment
-stage_words = $(layout_versions) $(FLOW_KIT_DIR) $(FLOW_REFERENCE_ON_WIRES) $(FLOW_CLOCK_PLAN) $(FLOW_POWER_PLAN)
+stage_words = $(layout_versions) $(FLOW_KIT_DIR) $(FLOW_REFERENCE_ON_WIRES) $(FLOW_CLOCK_PLAN) $(FLOW_POWER_PLAN) \
+  $(FLOW_FLOORPLAN) $(FLOW_WIDE_ARRANGEMENT)
 
 # a stage that fails its checks after writing its database must not leave it behind as done
 .DELETE_ON_ERROR:
@@ -144,7 +156,8 @@ place: $(LAYOUT_DIR)/4_place.odb
 picture: $(LAYOUT_DIR)/4_place.png
 
 $(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_OUTLINE),$(stage_words))
+	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/floorplan_wide.tcl flow/scan_swap.tcl \
+	  $(FLOW_OUTLINE),$(stage_words))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call run_layout,floorplan)
@@ -253,6 +266,21 @@ $(LAYOUT_DIR)/7_final.png: $(LAYOUT_DIR)/routed_picture.sha256
 	STAGE=7_final ROUTED=1 BUILD_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/routed_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
+
+# wires at every north-south cut by horizontal layer and height band, from the route guides of a stage
+.PHONY: cut-report
+CUT_STAGE = 4_place
+cut-report:
+	test -f $(LAYOUT_DIR)/$(CUT_STAGE).odb
+	STAGE=$(CUT_STAGE) $(call run_layout,cut_report)
+	grep '^cuts:' $(LAYOUT_DIR)/cut_report.log
+
+# worst setup slack of the parameter word's stages from the bank macros to the lane inputs
+.PHONY: macro-paths
+macro-paths:
+	test -f $(LAYOUT_DIR)/$(CUT_STAGE).odb
+	STAGE=$(CUT_STAGE) $(call run_layout,macro_paths)
+	grep '^macro paths:' $(LAYOUT_DIR)/macro_paths.log
 
 # clock arrival of every register, clock gate and SRAM clock pin, and the worst paths into them, of one
 # stage that stands (STAGE=5_cts or later), for scripts/clock_compare.py
@@ -507,6 +535,37 @@ fast-unchanged-selftest:
 	fi
 	@echo "unchanged selftest: one flop of another flavour failed the comparison"
 
+# The base, its kit-update ECO and its metal-only ECO stay as released 1.3: their final DEF and netlist
+# must hash as that release's, which make released-hashes wrote from the build of run release-4.
+.PHONY: released-unchanged released-unchanged-selftest released-hashes
+RELEASED = release/release-1.3.sha256
+RELEASED_FILES = layout/7_final.def layout/7_final.v eco/8_eco.def eco/8_eco.v meco/9_meco.def meco/9_meco.v
+RELEASED_BAD_DIR = $(BUILD)/released_selftest
+
+released-unchanged:
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASED))
+
+released-hashes:
+	cd $(BUILD) && sha256sum $(RELEASED_FILES) > $(abspath $(RELEASED))
+
+# one flop of another flavour in each level's DEF, and one cell of another drive in each netlist
+released-unchanged-selftest:
+	rm -rf $(RELEASED_BAD_DIR)
+	for file in $(RELEASED_FILES); do \
+	  rm -rf $(RELEASED_BAD_DIR)/case && mkdir -p $(RELEASED_BAD_DIR)/case/layout $(RELEASED_BAD_DIR)/case/eco \
+	    $(RELEASED_BAD_DIR)/case/meco || exit 1; \
+	  for other in $(RELEASED_FILES); do cp $(BUILD)/$$other $(RELEASED_BAD_DIR)/case/$$other || exit 1; done; \
+	  case $$file in \
+	    *.def) sed -i '0,/ SDFHx1_ASAP7_75t_R /s// SDFHx1_ASAP7_75t_L /' $(RELEASED_BAD_DIR)/case/$$file ;; \
+	    *.v) sed -i '0,/^ *BUFx2_ASAP7_75t_L /s//  BUFx3_ASAP7_75t_L /' $(RELEASED_BAD_DIR)/case/$$file ;; \
+	  esac; \
+	  test "$$(diff $(BUILD)/$$file $(RELEASED_BAD_DIR)/case/$$file | grep -c '^>')" = 1 || exit 1; \
+	  if (cd $(RELEASED_BAD_DIR)/case && sha256sum --strict --quiet -c $(abspath $(RELEASED))); then \
+	    echo "released selftest: the comparison passed a changed $$file"; exit 1; \
+	  fi; \
+	done
+	@echo "released selftest: a changed DEF or netlist of every released level failed the comparison"
+
 # the four-state reset runs of the bench on the grade's sources, at its period
 .PHONY: fast-reset-sim fast-check
 fast-reset-sim: fast-sources
@@ -543,13 +602,83 @@ fast-check-selftest:
 	grep -qx 'missing spare_x03_y02_invx2' $(FAST_BAD_DIR)/missing.txt
 	@echo "spare placement selftest: the moved island and the missing cell failed"
 
+# derivative with one 256x128 macro per bank pair
+# The revised sources are copied and the derivative's own files in wide/ are laid over the copy: the bank
+# pair with its 256x128 wrapper, the project's model of that macro, and the bench's file list with its own
+# bank-read check in place of the locked one. The bench, model and cases are the revised sources' unchanged.
+.PHONY: wide-sources
+
+WIDE_DIR = $(BUILD)/wide
+WIDE_SOURCES = $(WIDE_DIR)/src
+WIDE_FILES = $(sort $(shell find wide -type f))
+WIDE_DESIGN = $(WIDE_DIR)/design.json
+WIDE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+WIDE_RTL_FILES = $(WIDE_SOURCES)/rtl/gmm_pkg.sv \
+  $(filter-out $(WIDE_SOURCES)/rtl/gmm_pkg.sv,$(sort $(wildcard $(WIDE_SOURCES)/rtl/*.sv)))
+WIDE_MACRO_MODELS = $(addprefix $(WIDE_SOURCES)/sim/,$(addsuffix .sv,$(WIDE_MACROS)))
+
+wide-sources: $(WIDE_DESIGN)
+
+$(WIDE_DIR)/sources.sha256: $(MECO_DESIGN) FORCE
+	$(call stamp,$(sort $(shell find $(MECO_SOURCES) -type f -not -path '*/__pycache__/*')) \
+	  $(WIDE_FILES) scripts/revised_design.py,)
+
+$(WIDE_DESIGN): $(WIDE_DIR)/sources.sha256
+	rm -rf $(WIDE_SOURCES) && mkdir -p $(WIDE_SOURCES)
+	cp -r $(MECO_SOURCES)/. $(WIDE_SOURCES)/
+	rm $(WIDE_SOURCES)/tb/gmm_bank_read_check.sv
+	cp -r wide/. $(WIDE_SOURCES)/
+	python3 scripts/revised_design.py design.json $(WIDE_SOURCES) --add-file rtl/gmm_sram_256x128.sv \
+	  --macro fakeram_256x128 --out $@
+
+# The derivative is built by the base's rules in a make of its own, with its sources, macros and folders,
+# the updated kit from synthesis on, release 1.3's power plan with the flops' flavour judged on the updated
+# kit's layer RC, and the floorplan rules of the derivative. wide-NAME makes NAME for it, so wide-synth,
+# wide-place, wide-final or wide-early.
+# The comparison of arrangements (FLOW_WIDE_ARRANGEMENT=ends) lays out in a folder of its own.
+WIDE_KIT_DIR = $(ECO_KIT_DIR)
+WIDE_LAYOUT_DIR = $(WIDE_DIR)/layout$(if $(FLOW_WIDE_ARRANGEMENT),_$(FLOW_WIDE_ARRANGEMENT))
+wide_vars = SYNTH_DIR=$(WIDE_DIR)/synth LAYOUT_DIR=$(WIDE_LAYOUT_DIR) EQUIV_DIR=$(WIDE_DIR)/equivalence \
+  EARLY_DIR=$(BUILD)/signoff/$(TOP)_wide.early SIGNOFF_CONFIG=signoff/$(TOP)_wide.toml \
+  RTL_FILES="$(WIDE_RTL_FILES)" MACROS="$(WIDE_MACROS)" MACRO_MODELS="$(WIDE_MACRO_MODELS)" \
+  SYNTH_WITHDRAWN=$(WIDE_KIT_DIR)/withdrawn.txt SYNTH_LAYER_RC=$(WIDE_KIT_DIR)/setRC.tcl \
+  NETLIST=$(WIDE_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(WIDE_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE) \
+  SCAN_DIR=$(WIDE_DIR)/scan_sim FLOW_REFERENCE_ON_WIRES=1 FLOW_CLOCK_PLAN=pipeline FLOW_POWER_PLAN=recovery \
+  FLOW_MARGIN_KIT_DIR=$(WIDE_KIT_DIR) FLOW_FLOORPLAN=wide
+
+# The sources are made first and the derivative's make is started after, so that it finds their files.
+.PHONY: wide-stage
+wide-%: FORCE
+	$(MAKE) wide-sources kit
+	$(MAKE) wide-stage WIDE_GOAL=$*
+
+wide-stage:
+	$(MAKE) $(WIDE_GOAL) $(wide_vars)
+
+# the bench on the derivative's sources: two-state at its period, and the four-state reset runs
+.PHONY: wide-bench wide-reset-sim wide-read-check-selftest wide-check
+wide-bench: wide-sources
+	cd $(WIDE_SOURCES) && tb/run_bench.sh
+
+wide-reset-sim: wide-sources
+	BENCH_ROOT=$(WIDE_SOURCES) tools/bench_poppy.sh
+
+# a read enable stuck on in a copy of the derivative's sources must fail the read check alone
+wide-read-check-selftest: wide-sources
+	scripts/wide_read_check_selftest.sh
+
+# no withdrawn cell and no spare in use in the derivative's final netlist
+wide-check: scan-models
+	python3 scripts/kit_update.py --check $(WIDE_DIR)/layout/7_final.v
+	python3 scripts/check_spares.py $(WIDE_DIR)/layout/7_final.v --models $(SCAN_CELLS)/*.v
+
 # scan shift and four-state reset simulation
 # The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
 SCAN_DIR = $(BUILD)/scan_sim
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CELLS = $(SCAN_DIR)/cells
 KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-SCAN_MODELS = $(SCAN_CELLS)/*.v sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
+SCAN_MODELS = $(SCAN_CELLS)/*.v $(MACRO_MODELS)
 RESET_BAD_DIR = $(SCAN_DIR)/reset_bad
 
 .PHONY: scan-models scan-netlist-present scan-sim scan-sim-selftest reset-sim reset-sim-selftest
@@ -571,9 +700,9 @@ scan-netlist-present:
 # clock, then 3 ns behind it, which a chain that changes domain survives only through its lockup latch.
 scan-sim: scan-netlist-present scan-models
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_MODELS) --plusargs $(SCAN_DIR)/chains.f
-	tools/scan_poppy.sh $(SCAN_NETLIST) $(SCAN_DIR)/chains.f $(SCAN_CELLS) $(SCAN_DIR)/shift_in_phase.log \
+	SCAN_MACRO_MODELS="$(MACRO_MODELS)" tools/scan_poppy.sh $(SCAN_NETLIST) $(SCAN_DIR)/chains.f $(SCAN_CELLS) $(SCAN_DIR)/shift_in_phase.log \
 	  +fab_offset_ns=0 +seed=1
-	tools/scan_poppy.sh $(SCAN_NETLIST) $(SCAN_DIR)/chains.f $(SCAN_CELLS) $(SCAN_DIR)/shift_skewed.log \
+	SCAN_MACRO_MODELS="$(MACRO_MODELS)" tools/scan_poppy.sh $(SCAN_NETLIST) $(SCAN_DIR)/chains.f $(SCAN_CELLS) $(SCAN_DIR)/shift_skewed.log \
 	  +fab_offset_ns=3 +seed=2
 
 # each broken copy must fail both the trace and the shift, which expects the intact chains, by their verdicts
@@ -591,7 +720,7 @@ scan-sim-selftest: scan-netlist-present scan-models
 	  fi; \
 	  grep -E '^(error|SCAN)' $(SCAN_DIR)/selftest/$$case.trace | sed "s/^/$$case: /"; \
 	  grep -qx 'SCAN TRACE FAIL' $(SCAN_DIR)/selftest/$$case.trace || exit 1; \
-	  if tools/scan_poppy.sh $$netlist $(SCAN_DIR)/selftest/chains.f $(SCAN_CELLS) $(SCAN_DIR)/selftest/$$case.log \
+	  if SCAN_MACRO_MODELS="$(MACRO_MODELS)" tools/scan_poppy.sh $$netlist $(SCAN_DIR)/selftest/chains.f $(SCAN_CELLS) $(SCAN_DIR)/selftest/$$case.log \
 	    +fab_offset_ns=3 > $(SCAN_DIR)/selftest/$$case.shift; then \
 	    cat $(SCAN_DIR)/selftest/$$case.shift; echo "$$case: the shift passed a broken netlist"; exit 1; \
 	  fi; \
@@ -634,25 +763,32 @@ reset-sim-selftest:
 # sign-off: the layout from the sources to GDS, the project's own checks, then the sign-off command
 .PHONY: signoff
 
-# All four levels are built to GDS first, the kit-update ECO on the base and the metal-only ECO on the
+# All five levels are built to GDS first, the kit-update ECO on the base and the metal-only ECO on the
 # kit-update ECO, so that the own checks and the views see the final databases. The views are then checked
 # as the chip takes them, and each sign-off runs whole, one after the other.
 signoff: final routed-picture spare-picture
 	$(MAKE) eco eco-picture
 	$(MAKE) meco meco-picture meco-synth
 	$(MAKE) fast-final
-	$(MAKE) fast-unchanged
+	$(MAKE) fast-unchanged released-unchanged
 	$(MAKE) fast-picture fast-routed-picture
 	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check meco-check
 	$(MAKE) fast-check-floorplan
 	$(MAKE) fast-check-implementation
 	$(MAKE) fast-scan-sim
-	$(MAKE) fast-reset-sim fast-check views
+	$(MAKE) fast-reset-sim fast-check
+	$(MAKE) wide-final
+	$(MAKE) wide-picture wide-routed-picture
+	$(MAKE) wide-check-floorplan
+	$(MAKE) wide-check-implementation
+	$(MAKE) wide-scan-sim
+	$(MAKE) wide-bench wide-reset-sim wide-check views
 	$(MAKE) check-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 	signoff run signoff/$(TOP)_meco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_meco
 	signoff run signoff/$(TOP)_fast.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_fast
+	signoff run signoff/$(TOP)_wide.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_wide
 
 # the same with the release bars, under which nothing may be open
 .PHONY: release
@@ -692,7 +828,7 @@ check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
 
 # standard-cell power by class, unit and flavour, from the sign-off runs of the base's levels
 POWER_RUNS ?= $(BUILD)/signoff/$(TOP) $(BUILD)/signoff/$(TOP)_eco $(BUILD)/signoff/$(TOP)_meco
-POWER_MODELS = $(KIT_CELL_MODELS) sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
+POWER_MODELS = $(KIT_CELL_MODELS) $(MACRO_MODELS)
 POWER_SPLIT ?= $(BUILD)/power_split.rst
 POWER_SPLIT_BAD_DIR ?= $(BUILD)/power_split_selftest
 
@@ -722,7 +858,7 @@ power-split-selftest:
 # Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.
 # A second make builds them and reads the source folder only through content stamps, so nothing
 # upstream of the final layout is remade there.
-.PHONY: views views-frozen views-eco views-meco views-fast view-files update-views
+.PHONY: views views-frozen views-eco views-meco views-fast views-wide view-files update-views
 
 ECO_KIT_DIR ?= $(ECO_DIR)/kit
 VIEWS_SOURCE ?= $(BUILD)/layout
@@ -741,7 +877,7 @@ view_sdc = $(if $(filter func,$(1)),$(VIEW_FUNC_SDC),constraints/$(TOP).$(1).sdc
 view_env = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_RULES=$(VIEWS_RULES)
 
 VIEW_LEVELS = frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco) $(if $(wildcard $(MECO_DIR)/9_meco.odb),meco) \
-  $(if $(wildcard $(FAST_DIR)/layout/7_final.odb),fast)
+  $(if $(wildcard $(FAST_DIR)/layout/7_final.odb),fast) $(if $(wildcard $(WIDE_DIR)/layout/7_final.odb),wide)
 
 views: $(addprefix views-,$(VIEW_LEVELS))
 
@@ -761,6 +897,11 @@ views-meco: $(MECO_DIR)/9_meco.gds
 views-fast: $(FAST_DIR)/layout/7_final.gds
 	$(MAKE) view-files VIEWS_SOURCE=$(FAST_DIR)/layout VIEWS_DIR=$(BUILD)/views/fast \
 	  VIEWS_RULES=$(FAST_KIT_DIR)/rcx_patterns.rules VIEW_FUNC_SDC=$(FAST_FUNC_SDC)
+
+# The derivative's layout is made by make wide-final, and its view sessions read its macros.
+views-wide: $(WIDE_DIR)/layout/7_final.gds
+	$(MAKE) view-files VIEWS_SOURCE=$(WIDE_DIR)/layout VIEWS_DIR=$(BUILD)/views/wide \
+	  VIEWS_RULES=$(WIDE_KIT_DIR)/rcx_patterns.rules FLOW_FLOORPLAN=wide
 
 # one session at a time, since each takes four threads
 .NOTPARALLEL: view-files
@@ -815,8 +956,9 @@ update-views: views
 
 VIEW_CHECK_DIR = $(BUILD)/views/checks
 level_stage = $(if $(filter frozen,$(1)),$(BUILD)/layout 7_final,$(if $(filter eco,$(1)),$(ECO_DIR) 8_eco,$(if \
-  $(filter meco,$(1)),$(MECO_DIR) 9_meco,$(FAST_DIR)/layout 7_final)))
-level_env = VIEWS_SOURCE=$(word 1,$(call level_stage,$(1))) VIEWS_STAGE=$(word 2,$(call level_stage,$(1)))
+  $(filter meco,$(1)),$(MECO_DIR) 9_meco,$(if $(filter wide,$(1)),$(WIDE_DIR)/layout 7_final,$(FAST_DIR)/layout 7_final))))
+level_env = VIEWS_SOURCE=$(word 1,$(call level_stage,$(1))) VIEWS_STAGE=$(word 2,$(call level_stage,$(1))) \
+  $(if $(filter wide,$(1)),FLOW_FLOORPLAN=wide)
 level_layer_rc = $(if $(filter frozen,$(1)),$(PLATFORM_DIR)/setRC.tcl,$(ECO_KIT_DIR)/setRC.tcl)
 
 check-views: check-lef check-model check-abutment

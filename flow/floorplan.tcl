@@ -109,12 +109,16 @@ foreach inst $macros {
     lappend banks $inst
   }
 }
-if {[llength $frame] != 1 || [llength $scores] != 2 || [llength $banks] != 8} {
-  error "floorplan: expected 1 frame, 2 score and 8 bank macros, found\
+if {[llength $frame] != 1 || [llength $scores] != 2 || [llength $banks] != $bank_count} {
+  error "floorplan: expected 1 frame, 2 score and $bank_count bank macros, found\
     [llength $frame], [llength $scores] and [llength $banks]"
 }
 set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
+# the pass-through pins and fences keep to the band; in the released floorplan it is the bank row's height
+if {![info exists band_height]} {
+  set band_height $bank_height
+}
 
 proc place_at {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
@@ -203,65 +207,74 @@ foreach cells $stage_cells {
   foreach inst $cells {
     set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
   }
-  set width [expr {max($fence_min_width, $area / $fence_density / $bank_height)}]
+  set width [expr {max($fence_min_width, $area / $fence_density / $band_height)}]
   lappend fence_width $width
   puts [format "floorplan: pass-through stage, %d cells, %.1f um2, fence %.2f um wide" \
     [llength $cells] $area $width]
 }
 set fence_gap [expr {max([lindex $fence_width 0], [lindex $fence_width 1]) + 2 * $macro_halo}]
 
-# outer units flush with the core's sides, inner units flush with the loader gap,
-# and the fences centred in what is left between them
-set centre_x [expr {$core_lx + $core_width / 2}]
-set spare [expr {$core_width - 4 * $unit_width - 2 * $fence_gap}]
-if {$spare < 2 * $macro_halo} {
-  error "floorplan: the bank row does not fit the core width"
-}
-if {$loader_gap > $spare} {
-  puts [format "floorplan: the loader needs a gap of %.1f um, %.1f um are free" $loader_gap $spare]
-  set loader_gap $spare
-}
-set unit_lx [list $core_lx \
-  [expr {$centre_x - $loader_gap / 2 - $unit_width}] \
-  [expr {$centre_x + $loader_gap / 2}] \
-  [expr {$core_ux - $unit_width}]]
-set fence_centre [list \
-  [expr {($core_lx + $unit_width + [lindex $unit_lx 1]) / 2}] \
-  [expr {([lindex $unit_lx 2] + $unit_width + [lindex $unit_lx 3]) / 2}]]
-puts [format "floorplan: loader gap %.2f um, fence gaps %.2f um, units %.2f um" \
-  $loader_gap [expr {([lindex $unit_lx 1] - $core_lx - $unit_width)}] $unit_width]
-
 proc by_name {a b} {
   return [string compare [$a getName] [$b getName]]
 }
 
-foreach pattern $bank_units x $unit_lx {
-  set pair {}
-  foreach inst $banks {
-    if {[string match $pattern [inst_name $inst]]} {
-      lappend pair $inst
+# bank units from west to east: the first macro by name is mirrored, so the pins face the channel
+proc place_units {unit_lx} {
+  foreach pattern $::bank_units x $unit_lx {
+    set pair {}
+    foreach inst $::banks {
+      if {[string match $pattern [inst_name $inst]]} {
+        lappend pair $inst
+      }
     }
+    if {[llength $pair] != 2} {
+      error "floorplan: unit $pattern matches [llength $pair] banks"
+    }
+    set pair [lsort -command by_name $pair]
+    place_at [lindex $pair 0] $x $::core_ly MY
+    place_at [lindex $pair 1] [expr {$x + $::bank_width + $::pair_channel}] $::core_ly R0
   }
-  if {[llength $pair] != 2} {
-    error "floorplan: unit $pattern matches [llength $pair] banks"
-  }
-  set pair [lsort -command by_name $pair]
-  place_at [lindex $pair 0] $x $core_ly MY
-  place_at [lindex $pair 1] [expr {$x + $bank_width + $pair_channel}] $core_ly R0
 }
 
-# upper region: frame macro at the centre, pins west; score pair at the north-east corner
-set frame [lindex $frame 0]
-set frame_width [um [[$frame getMaster] getWidth]]
-set frame_height [um [[$frame getMaster] getHeight]]
-set upper_ly [expr {$bank_row_top + $strip_height}]
-set frame_y [expr {$upper_ly + ($core_uy - $upper_ly - $frame_height) / 2}]
-place_at $frame [expr {$centre_x - $frame_width / 2}] $frame_y R0
-set scores [lsort -command by_name $scores]
-# place_macro snaps the pins to tracks, which can lift a macro flush with the top past the core
-set score_y [expr {$core_uy - $bank_height - 0.1}]
-place_at [lindex $scores 0] [expr {$core_ux - 2 * $bank_width - $pair_channel}] $score_y MY
-place_at [lindex $scores 1] [expr {$core_ux - $bank_width}] $score_y R0
+if {$floorplan_plan eq "wide"} {
+  source [file dirname [info script]]/floorplan_wide.tcl
+} else {
+  # outer units flush with the core's sides, inner units flush with the loader gap,
+  # and the fences centred in what is left between them
+  set centre_x [expr {$core_lx + $core_width / 2}]
+  set spare [expr {$core_width - 4 * $unit_width - 2 * $fence_gap}]
+  if {$spare < 2 * $macro_halo} {
+    error "floorplan: the bank row does not fit the core width"
+  }
+  if {$loader_gap > $spare} {
+    puts [format "floorplan: the loader needs a gap of %.1f um, %.1f um are free" $loader_gap $spare]
+    set loader_gap $spare
+  }
+  set unit_lx [list $core_lx \
+    [expr {$centre_x - $loader_gap / 2 - $unit_width}] \
+    [expr {$centre_x + $loader_gap / 2}] \
+    [expr {$core_ux - $unit_width}]]
+  set fence_centre [list \
+    [expr {($core_lx + $unit_width + [lindex $unit_lx 1]) / 2}] \
+    [expr {([lindex $unit_lx 2] + $unit_width + [lindex $unit_lx 3]) / 2}]]
+  puts [format "floorplan: loader gap %.2f um, fence gaps %.2f um, units %.2f um" \
+    $loader_gap [expr {([lindex $unit_lx 1] - $core_lx - $unit_width)}] $unit_width]
+
+  place_units $unit_lx
+
+  # upper region: frame macro at the centre, pins west; score pair at the north-east corner
+  set frame [lindex $frame 0]
+  set frame_width [um [[$frame getMaster] getWidth]]
+  set frame_height [um [[$frame getMaster] getHeight]]
+  set upper_ly [expr {$bank_row_top + $strip_height}]
+  set frame_y [expr {$upper_ly + ($core_uy - $upper_ly - $frame_height) / 2}]
+  place_at $frame [expr {$centre_x - $frame_width / 2}] $frame_y R0
+  set scores [lsort -command by_name $scores]
+  # place_macro snaps the pins to tracks, which can lift a macro flush with the top past the core
+  set score_y [expr {$core_uy - $bank_height - 0.1}]
+  place_at [lindex $scores 0] [expr {$core_ux - 2 * $bank_width - $pair_channel}] $score_y MY
+  place_at [lindex $scores 1] [expr {$core_ux - $bank_width}] $score_y R0
+}
 
 foreach inst $macros {
   set box [$inst getBBox]
@@ -317,7 +330,7 @@ set span [expr {([llength $south] - 1) * $south_pin_pitch / 2}]
 spread_pins $south south $pin_layer_vertical [expr {$centre_x - $span}] [expr {$centre_x + $span}]
 
 set bus_from [expr {$core_ly + 1.0}]
-set bus_to [expr {$core_ly + $bank_height - 1.0}]
+set bus_to [expr {$core_ly + $band_height - 1.0}]
 spread_pins [ports_matching pt_in_*] west $pin_layer_horizontal $bus_from $bus_to
 spread_pins [ports_matching pt_out_*] east $pin_layer_horizontal $bus_from $bus_to
 
@@ -327,9 +340,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# bank data strip, held to low density
-create_blockage -region [list $core_lx $bank_row_top $core_ux [expr {$bank_row_top + $strip_height}]] \
-  -max_density $strip_density
+# bank data strip, held to low density (the derivative's units stand higher than the strip would)
+if {$floorplan_plan ne "wide"} {
+  create_blockage -region [list $core_lx $bank_row_top $core_ux [expr {$bank_row_top + $strip_height}]] \
+    -max_density $strip_density
+}
 
 # pass-through fences between the bank-pair units
 foreach stage {1 2} cells $stage_cells width $fence_width centre $fence_centre {
@@ -337,7 +352,7 @@ foreach stage {1 2} cells $stage_cells width $fence_width centre $fence_centre {
   set fence_ux [expr {$centre + $width / 2}]
   set region [odb::dbRegion_create $block passthrough_stage$stage]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [dbu $fence_lx] [dbu $core_ly] [dbu $fence_ux] [dbu [expr {$core_ly + $bank_height}]]
+  odb::dbBox_create $region [dbu $fence_lx] [dbu $core_ly] [dbu $fence_ux] [dbu [expr {$core_ly + $band_height}]]
   set group [odb::dbGroup_create $region passthrough_stage$stage]
   foreach inst $cells {
     $group addInst $inst

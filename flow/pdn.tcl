@@ -9,18 +9,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M6 straps start above the bank data strip, so the pass-through bus has M6 over the bank row
-set bank_top 0
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] && [[$inst getMaster] getName] eq "fakeram_256x64"} {
+# M6 straps start above the bank data strip, so the pass-through bus has M6 over the bank row; in the
+# derivative they start above the pass-through band, whose M6 is the bus's over and between the units
+set core_ly [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+if {$floorplan_plan eq "wide"} {
+  set m6_offset [expr {$band_height + $macro_halo}]
+} else {
+  set bank_top 0
+  foreach inst [south_macros] {
     set top [[$inst getBBox] yMax]
     if {$bank_top == 0 || $top < $bank_top} {
       set bank_top $top
     }
   }
+  if {$bank_top == 0} {
+    error "pdn: no macro on the core's south edge"
+  }
+  set m6_offset [expr {double($bank_top) / $dbu + $macro_halo + $strip_height - $core_ly}]
 }
-set core_ly [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-set m6_offset [expr {double($bank_top) / $dbu + $macro_halo + $strip_height - $core_ly}]
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}

@@ -5,9 +5,14 @@ if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
 
+set macros {fakeram_256x64 fakeram7_64x256}
+if {[info exists ::env(FLOW_FLOORPLAN)] && $::env(FLOW_FLOORPLAN) eq "wide"} {
+  lappend macros fakeram_256x128
+}
+
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach lef [concat [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
-               $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_64x256.lef] {
+               [lmap macro $macros {string cat $platform_dir/lef/ $macro .lef}]] {
   read_lef $lef
 }
 read_def $build_dir/$stage.def

@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+if {$floorplan_plan eq "wide"} {
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set_global_routing_region_adjustment [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+    [expr {double([$core xMax]) / $dbu}] [expr {double([m6_band_top]) / $dbu}]] -layer M6 -adjustment $band_m6_adjustment
+}
 set_wire_rc -clock -layer M5
 
 # global placement
@@ -100,14 +106,9 @@ global_route -congestion_report_file $build_dir/4_place.congestion.rpt -allow_co
 # A guide covers the gcells that one wire crosses, so a cut inside it meets one wire.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set row_top 0
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] && [[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set box [$inst getBBox]
-    if {[$box yMin] < [$core yMin] + $dbu} {
-      set row_top [expr {max($row_top, [$box yMax])}]
-    }
-  }
+set row_top [m6_band_top]
+if {$row_top <= [$core yMin]} {
+  error "place: no bank row on the core's south edge"
 }
 set m6 [[$block getTech] findLayer M6]
 set spans {}

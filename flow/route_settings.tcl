@@ -249,16 +249,9 @@ set m6_limit 85
 set m6_cut_step 2.0
 set m6_row_adjustment 0.35
 
+# the band whose M6 is kept for the pass-through bus (m6_band_top in the settings)
 proc bank_row_top {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set top 0
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock] && [[$inst getBBox] yMin] < [$core yMin] + [$block getDbUnitsPerMicron]} {
-      set top [expr {max($top, [[$inst getBBox] yMax])}]
-    }
-  }
-  return $top
+  return [m6_band_top]
 }
 
 # M6 over the bank row, from the global route guides: at each cut across the row, the nets whose M6 guides

@@ -358,9 +358,11 @@ while {[llength $pending] > 0} {
     }
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    # timing-driven placement may also put a clock inverter on the net
+    if {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
       lappend old_buffers $inst
-      lappend pending [[$inst getFirstOutput] getNet] [expr {$inverted ^ [string match INV* $master]}]
+      lappend pending [[$inst getFirstOutput] getNet] \
+        [expr {$inverted ^ ([string match INV* $master] || [string match CKINV* $master])}]
     } elseif {$inverted} {
       error "scan stitch: [inst_name $inst] takes scan_en inverted"
     } else {

@@ -48,6 +48,18 @@ if {$power_plan eq "recovery"} {
   set flavour_layer_rc $::env(FLOW_MARGIN_KIT_DIR)/setRC.tcl
 }
 
+# floorplan plan
+# The derivative (FLOW_FLOORPLAN=wide) has one 256x128 macro per bank pair, two bank units on the south
+# edge and the pass-through band kept apart from the macros' height. Without the setting the released
+# floorplan stands.
+set floorplan_plan released
+if {[info exists ::env(FLOW_FLOORPLAN)] && $::env(FLOW_FLOORPLAN) ne ""} {
+  set floorplan_plan $::env(FLOW_FLOORPLAN)
+}
+if {[lsearch -exact {released wide} $floorplan_plan] < 0} {
+  error "settings: unknown floorplan plan $floorplan_plan"
+}
+
 # views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -55,6 +67,9 @@ foreach vt {L R SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set macro_masters {fakeram_256x64 fakeram7_64x256}
+if {$floorplan_plan eq "wide"} {
+  set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+}
 set macro_lefs {}
 set macro_libs {}
 foreach master $macro_masters {
@@ -130,6 +145,65 @@ set bank_units {
 set score_pattern u_score_buffer.*
 set loader_pattern u_loader.*
 set passthrough_pattern u_passthrough.*
+set bank_count 8
+
+# The derivative's units hold the set-0 and set-1 macros of one pair, pair 0 at the core's west end and
+# pair 1 at its east end (arrangement ends), or flush with the loader gap (arrangement centre, the
+# plan's first, kept for the comparison with FLOW_WIDE_ARRANGEMENT=centre). The pass-through band keeps
+# the released pins' height, which is the 256x64's, and the loader gap is at least the prm_* pin row with
+# its halos.
+if {$floorplan_plan eq "wide"} {
+  set bank_units {
+    g_set?*?.u_west.*
+    g_set?*?.u_east.*
+  }
+  set bank_count 4
+  # cells kept in each unit's channel beside their macro pins, west unit first
+  set channel_cells {
+    {u_operand_select.west_capture* u_operand_select.u_west_gate.* g_set?*?.u_west.*}
+    {u_operand_select.east_capture* u_operand_select.u_east_gate.* g_set?*?.u_east.*}
+  }
+  set band_height 42.0
+  # M6 capacity in the band is cut at placement as at routing, so that the channels' words and the
+  # loader's nets leave the band's M6 to the pass-through bus
+  set band_m6_adjustment 0.35
+  set wide_arrangement ends
+  if {[info exists ::env(FLOW_WIDE_ARRANGEMENT)] && $::env(FLOW_WIDE_ARRANGEMENT) ne ""} {
+    set wide_arrangement $::env(FLOW_WIDE_ARRANGEMENT)
+  }
+  if {[lsearch -exact {centre ends} $wide_arrangement] < 0} {
+    error "settings: unknown arrangement $wide_arrangement"
+  }
+}
+
+# macros whose lower edge lies on the core's south edge: the bank row, found by placement
+proc south_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] && [[$inst getBBox] yMin] < [$core yMin] + [$block getDbUnitsPerMicron]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# top of the band whose M6 is the pass-through bus's, in database units: the top of the bank row in the
+# released floorplan, the pass-through pins' band in the derivative's
+proc m6_band_top {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  if {$::floorplan_plan eq "wide"} {
+    return [expr {[$core yMin] + round($::band_height * $dbu)}]
+  }
+  set top 0
+  foreach inst [south_macros] {
+    set top [expr {max($top, [[$inst getBBox] yMax])}]
+  }
+  return $top
+}
 
 # pins, as shares of the core width on the north and south edges
 set pin_layer_vertical M5
