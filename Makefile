@@ -122,6 +122,7 @@ ci:
 	$(MAKE) wide-read-check-selftest
 	$(MAKE) wide-place
 	$(MAKE) wide-check-floorplan
+	$(MAKE) wide-floorplan-rules-selftest wide-role-selftest
 	$(MAKE) wide-equiv-placed
 	$(MAKE) wide-early
 
@@ -212,6 +213,44 @@ scan-stitch-selftest: $(BUILD)/layout/4_place.odb
 	cp $(BUILD)/layout/3_place_global.odb $(STITCH_BAD_DIR)/
 	$(call run_layout,scan_stitch_selftest)
 	grep '^scan stitch selftest' $(STITCH_BAD_DIR)/scan_stitch_selftest.log
+
+# The floorplan, power grid and placement find the bank row by role. With the south-edge macros lifted,
+# the role search must find none and the power grid must stop, and a netlist short of one bank macro
+# must stop the floorplan.
+.PHONY: role-selftest
+ROLE_BAD_DIR = $(BUILD)/role_selftest$(if $(FLOW_FLOORPLAN),_$(FLOW_FLOORPLAN))
+NETLIST_FILE = $(if $(NETLIST),$(NETLIST),$(SYNTH_NETLIST))
+
+role-selftest: $(LAYOUT_DIR)/1_floorplan.odb
+	rm -rf $(ROLE_BAD_DIR) && mkdir -p $(ROLE_BAD_DIR)
+	SELFTEST_FLOORPLAN=$< BUILD_DIR=$(ROLE_BAD_DIR) $(LAYOUT_TOOL) -exit flow/role_selftest.tcl \
+	  > $(ROLE_BAD_DIR)/role_selftest.log 2>&1 || { tail -5 $(ROLE_BAD_DIR)/role_selftest.log; exit 1; }
+	grep '^role selftest' $(ROLE_BAD_DIR)/role_selftest.log
+	$(if $(FLOW_FLOORPLAN),,if BUILD_DIR=$(ROLE_BAD_DIR) $(LAYOUT_TOOL) -exit flow/pdn.tcl > $(ROLE_BAD_DIR)/pdn.log 2>&1; then \
+	  echo "role selftest: the power grid took a lifted bank row"; exit 1; fi; \
+	  grep -q 'pdn: no macro on the core.s south edge' $(ROLE_BAD_DIR)/pdn.log && echo "role selftest: the power grid stopped")
+	awk '/^ *fakeram_256x(64|128) .*g_set.1.\.u_east/ {skip = 1} !skip {print} skip && /\);/ {skip = 0}' $(NETLIST_FILE) \
+	  > $(ROLE_BAD_DIR)/short.v
+	test "$$(grep -c '^ *fakeram' $(NETLIST_FILE))" -gt "$$(grep -c '^ *fakeram' $(ROLE_BAD_DIR)/short.v)"
+	if NETLIST=$(ROLE_BAD_DIR)/short.v BUILD_DIR=$(ROLE_BAD_DIR) $(LAYOUT_TOOL) -exit flow/floorplan.tcl \
+	  > $(ROLE_BAD_DIR)/floorplan.log 2>&1; then \
+	  echo "role selftest: the floorplan took a netlist short of a bank macro"; exit 1; \
+	fi
+	grep -o 'floorplan: expected 1 frame, 2 score and [0-9]* bank macros, found .*' $(ROLE_BAD_DIR)/floorplan.log
+	@echo "role selftest: every broken copy stopped"
+
+# the derivative's floorplan rules and loader gap, each seen to fail on broken copies of its layout
+.PHONY: floorplan-rules-selftest implementation-rules-selftest
+RULES_BAD_DIR = $(BUILD)/wide_checks
+
+floorplan-rules-selftest: $(LAYOUT_DIR)/4_place.odb
+	python3 scripts/wide_checks_selftest.py floorplan $(RULES_BAD_DIR)/floorplan --def $(LAYOUT_DIR)/4_place.def \
+	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --settings flow/settings.tcl --lef $(LAYOUT_LEF)
+
+implementation-rules-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
+	python3 scripts/wide_checks_selftest.py implementation $(RULES_BAD_DIR)/implementation \
+	  --def $(LAYOUT_DIR)/7_final.def --netlist $(LAYOUT_DIR)/7_final.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
+	  --settings flow/settings.tcl $(IMPLEMENTATION_ARGS)
 
 # setup slack by pipeline stage, log-add loop and decoder input, on a placed or routed stage
 .PHONY: stage-slack
@@ -644,7 +683,8 @@ wide_vars = SYNTH_DIR=$(WIDE_DIR)/synth LAYOUT_DIR=$(WIDE_LAYOUT_DIR) EQUIV_DIR=
   SYNTH_WITHDRAWN=$(WIDE_KIT_DIR)/withdrawn.txt SYNTH_LAYER_RC=$(WIDE_KIT_DIR)/setRC.tcl \
   NETLIST=$(WIDE_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(WIDE_KIT_DIR) FLOW_OUTLINE=$(LEF_REFERENCE) \
   SCAN_DIR=$(WIDE_DIR)/scan_sim FLOW_REFERENCE_ON_WIRES=1 FLOW_CLOCK_PLAN=pipeline FLOW_POWER_PLAN=recovery \
-  FLOW_MARGIN_KIT_DIR=$(WIDE_KIT_DIR) FLOW_FLOORPLAN=wide
+  FLOW_MARGIN_KIT_DIR=$(WIDE_KIT_DIR) FLOW_FLOORPLAN=wide FLOORPLAN_BAD_DIR=$(WIDE_DIR)/check_floorplan \
+  IMPLEMENTATION_BAD_DIR=$(WIDE_DIR)/check_implementation
 
 # The sources are made first and the derivative's make is started after, so that it finds their files.
 .PHONY: wide-stage

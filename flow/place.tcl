@@ -107,9 +107,6 @@ global_route -congestion_report_file $build_dir/4_place.congestion.rpt -allow_co
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_top [m6_band_top]
-if {$row_top <= [$core yMin]} {
-  error "place: no bank row on the core's south edge"
-}
 set m6 [[$block getTech] findLayer M6]
 set spans {}
 foreach net [$block getNets] {

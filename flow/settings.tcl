@@ -202,6 +202,9 @@ proc m6_band_top {} {
   foreach inst [south_macros] {
     set top [expr {max($top, [[$inst getBBox] yMax])}]
   }
+  if {$top == 0} {
+    error "no macro on the core's south edge"
+  }
   return $top
 }
 

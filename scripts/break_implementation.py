@@ -25,14 +25,18 @@ def swap_data_pins(text, first, second):
     return text
 
 
-def crowd_loader_gap(layout):
-    """Move the lane array's first 4,000 cells onto the loader gap's middle row."""
+def crowd_loader_gap(layout, score_pattern):
+    """Move the lane array's first 4,000 cells onto the loader gap, between the inner banks on the south edge."""
     scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", layout, re.M).group(1))
-    banks = sorted((int(x), int(y)) for x, y in re.findall(
-        r"fakeram_256x64 \+ (?:FIXED|FIRM|PLACED) \( (\d+) (\d+) \)", layout))
-    banks = sorted(banks, key=lambda bank: bank[1])[:8]
-    banks.sort()
-    x = (banks[3][0] + banks[4][0]) // 2
+    macros = [(int(x), int(y)) for name, x, y in re.findall(
+        r"- (\S+) fakeram\w* \+ (?:FIXED|FIRM|PLACED) \( (\d+) (\d+) \)", layout)
+        if not fnmatch.fnmatchcase(name.replace("\\", ""), score_pattern)]
+    if not macros:
+        raise SystemExit("no bank macro found in the layout")
+    south = min(y for _x, y in macros)
+    banks = sorted(macro for macro in macros if macro[1] - south < scale)
+    inner = len(banks) // 2
+    x = (banks[inner - 1][0] + banks[inner][0]) // 2
     y = banks[0][1] + 10 * scale
     moved = 0
 
@@ -78,7 +82,7 @@ def main():
     parser.add_argument("--layout", help="the routed layout (DEF), for a crowded loader gap")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, for the spares")
     arguments = parser.parse_args()
-    settings = read_settings(arguments.settings, ["spare_pattern", "spare_tie_high", "spare_tie_low"])
+    settings = read_settings(arguments.settings, ["spare_pattern", "spare_tie_high", "spare_tie_low", "score_pattern"])
     pattern = settings["spare_pattern"][0]
     tie_cells = (settings["spare_tie_high"][0], settings["spare_tie_low"][0])
     os.makedirs(arguments.out, exist_ok=True)
@@ -101,7 +105,7 @@ def main():
         with open(arguments.layout) as handle:
             layout = handle.read()
         with open(os.path.join(arguments.out, "crowded.def"), "w") as handle:
-            handle.write(crowd_loader_gap(layout))
+            handle.write(crowd_loader_gap(layout, settings["score_pattern"][0]))
     with open(os.path.join(arguments.out, "spread.rpt"), "w") as handle:
         handle.write(re.sub(r"farthest [\d.]+ ps", "farthest 41.0 ps", clocks, count=1))
 

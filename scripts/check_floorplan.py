@@ -13,7 +13,9 @@ SETTINGS = [
     "utilization", "aspect_ratio", "core_margin", "macro_halo", "strip_height",
     "frame_channel", "bank_units", "score_pattern", "passthrough_pattern",
     "sync_first_pattern", "spare_pattern", "scan_chains", "scan_balance", "signal_layers", "clock_layers",
+    "floorplan_plan", "bank_count",
 ]
+WIDE_SETTINGS = ["band_height", "wide_arrangement", "pin_layer_vertical"]
 
 PIN_SIDES = [
     ("north", ["frm_*", "req_*", "scr_*", "scan_*", "core_clk", "core_rst_n"]),
@@ -207,6 +209,9 @@ def main():
             raise SystemExit(f"FAIL input: {path} does not exist")
 
     settings = read_settings(args.settings, SETTINGS)
+    wide = settings["floorplan_plan"][0] == "wide"
+    if wide:
+        settings.update(read_settings(args.settings, WIDE_SETTINGS))
     number = lambda name: float(settings[name][0])
     masters = read_lefs(args.lef)
     placed = read_def(args.placed, ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"))
@@ -246,53 +251,101 @@ def main():
     # macros
     macros = {name: c for name, c in placed["components"].items() if masters[c["master"]]["class"] == "BLOCK"}
     boxes = {name: box_of(c, masters) for name, c in macros.items()}
+    bank_count = int(number("bank_count"))
     bad_orient = [plain(n) for n, c in macros.items() if c["orient"] not in ("N", "FN")]
-    result.check("macros.orientation", not bad_orient and len(macros) == 11,
+    result.check("macros.orientation", not bad_orient and len(macros) == bank_count + 3,
                  f"{len(macros)} macros, all R0 or MY" if not bad_orient else f"rotated: {', '.join(bad_orient)}")
     outside = [plain(n) for n, b in boxes.items()
                if b[0] < core[0] - 1e-6 or b[1] < core[1] - 1e-6 or b[2] > core[2] + 1e-6 or b[3] > core[3] + 1e-6]
     result.check("macros.inside", not outside, "every macro lies in the core" if not outside
                  else f"outside the core: {', '.join(outside)}")
 
-    small = {n: c for n, c in macros.items() if c["master"] == "fakeram_256x64"}
-    banks = sorted((n for n, c in small.items() if c["y"] - core[1] < 1.0), key=lambda n: macros[n]["x"])
-    scores = [n for n in small if n not in banks]
+    # roles: the banks are the macros standing on the core's south edge, whatever their master, and a
+    # score macro may stand there too in the derivative
+    scores = [n for n in macros if fnmatch.fnmatchcase(plain(n), settings["score_pattern"][0])]
+    banks = sorted((n for n, c in macros.items() if c["y"] - core[1] < 1.0 and n not in scores),
+                   key=lambda n: macros[n]["x"])
     frames = [n for n, c in macros.items() if c["master"] == "fakeram7_64x256"]
-    result.check("macros.roles", len(banks) == 8 and len(scores) == 2 and len(frames) == 1,
+    result.check("macros.roles", len(banks) == bank_count and len(scores) == 2 and len(frames) == 1,
                  f"{len(banks)} banks on the south edge, {len(scores)} score macros, {len(frames)} frame macro")
-    if len(banks) == 8:
+    units = settings["bank_units"]
+    halo = number("macro_halo")
+    if len(banks) == bank_count == 2 * len(units):
         bank_top = max(boxes[n][3] for n in banks)
         faults = []
-        for index, pattern in enumerate(settings["bank_units"]):
+        for index, pattern in enumerate(units):
             west, east = banks[2 * index], banks[2 * index + 1]
             if macros[west]["orient"] != "FN" or macros[east]["orient"] != "N":
                 faults.append(f"unit {index} does not face its channel")
             if not (fnmatch.fnmatchcase(plain(west), pattern) and fnmatch.fnmatchcase(plain(east), pattern)):
                 faults.append(f"unit {index} holds {plain(west)} and {plain(east)}, not {pattern}")
-            if boxes[east][0] - boxes[west][2] < 2 * number("macro_halo"):
+            if boxes[east][0] - boxes[west][2] < 2 * halo:
                 faults.append(f"unit {index} has no channel")
         centre = core[0] + core_width / 2
-        if not (boxes[banks[3]][2] <= centre <= boxes[banks[4]][0]):
+        inner = len(units) // 2
+        if not (boxes[banks[2 * inner - 1]][2] <= centre <= boxes[banks[2 * inner]][0]):
             faults.append("the centre gap does not hold the core's centre line")
-        result.check("macros.bank_row", not faults, "four bank-pair units along the south edge, pins facing "
-                     "a shared channel, pair 0 west and pair 1 east" if not faults else "; ".join(faults))
+        if not wide:
+            passed = ("four bank-pair units along the south edge, pins facing a shared channel, "
+                      "pair 0 west and pair 1 east")
+        elif settings["wide_arrangement"][0] == "ends":
+            # free row between each unit and its side of the core, less any score macro there with its halos
+            low = [boxes[n] for n in scores if macros[n]["y"] - core[1] < 1.0]
+            first, last = boxes[banks[0]], boxes[banks[-1]]
+            west = first[0] - core[0] - sum(b[2] - b[0] + 2 * halo for b in low if b[2] <= first[0])
+            east = core[2] - last[2] - sum(b[2] - b[0] + 2 * halo for b in low if b[0] >= last[2])
+            if west > 1.0 or east > 1.0:
+                faults.append(f"the units leave {west:.2f} and {east:.2f} um of free row "
+                              "to the core's west and east sides")
+            passed = ("two bank units along the south edge, pins facing a shared channel, "
+                      "pair 0 at the core's west end and pair 1 at its east end")
+        else:
+            passed = ("two bank units along the south edge, pins facing a shared channel, "
+                      "pair 0 west and pair 1 east of the core's centre line")
+        result.check("macros.bank_row", not faults, passed if not faults else "; ".join(faults))
     else:
         bank_top = core[1]
+        if len(banks) == bank_count:
+            result.check("macros.bank_row", False, f"{len(units)} bank units set for {bank_count} banks")
     if len(frames) == 1:
         frame = boxes[frames[0]]
         centre_offset = (frame[0] + frame[2]) / 2 - (core[0] + core_width / 2)
         channel = min([frame[0] - core[0]] + [frame[0] - b[2] for n, b in boxes.items()
                                               if n != frames[0] and b[2] <= frame[0] and b[1] < frame[3] and frame[1] < b[3]])
-        result.check("macros.frame", abs(centre_offset) <= 0.02 * core_width and channel >= number("frame_channel")
-                     and frame[1] >= bank_top + number("strip_height") and macros[frames[0]]["orient"] == "N",
-                     f"frame macro {centre_offset:+.2f} um from the centre, {channel:.1f} um free on its pin side (west)")
+        placed_well = (abs(centre_offset) <= 0.02 * core_width and channel >= number("frame_channel")
+                       and macros[frames[0]]["orient"] == "N")
+        detail = f"frame macro {centre_offset:+.2f} um from the centre, {channel:.1f} um free on its pin side (west)"
+        if wide:
+            # with no strip to stand on, the frame macro is held two halos clear of every other macro
+            spacing = min(max(b[0] - frame[2], frame[0] - b[2], b[1] - frame[3], frame[1] - b[3])
+                          for n, b in boxes.items() if n != frames[0])
+            placed_well = placed_well and spacing >= 2 * halo
+            detail += f", {spacing:.1f} um from the nearest macro"
+        else:
+            placed_well = placed_well and frame[1] >= bank_top + number("strip_height")
+        result.check("macros.frame", placed_well, detail)
     if len(scores) == 2:
-        east_enough = all(boxes[n][0] >= core[0] + 0.6 * core_width for n in scores)
         north = all(core[3] - boxes[n][3] < 1.0 for n in scores)
-        result.check("macros.score", east_enough and north, "score macros at the north-east corner")
+        if not wide:
+            east_enough = all(boxes[n][0] >= core[0] + 0.6 * core_width for n in scores)
+            result.check("macros.score", east_enough and north, "score macros at the north-east corner")
+        elif len(frames) == 1 and settings["wide_arrangement"][0] == "ends":
+            # the ends arrangement stacks the score macros at the east side, where the released macros
+            # stood, to keep release 1.0's supply pins
+            east_enough = all(boxes[n][0] >= boxes[frames[0]][2] and core[2] - boxes[n][2] < 1.0 for n in scores)
+            north = any(core[3] - boxes[n][3] < 1.0 for n in scores)
+            result.check("macros.score", east_enough and north, "score macros against the core's east side, "
+                         "east of the frame macro, one of them at the north edge")
+        elif len(frames) == 1:
+            east_enough = all(boxes[n][0] >= boxes[frames[0]][2] for n in scores)
+            result.check("macros.score", east_enough and north, "score macros at the north, east of the frame macro")
+        else:
+            result.check("macros.score", False, "no frame macro to place the score macros against")
+    if wide:
+        snap = track_pitch(args.lef, settings["pin_layer_vertical"][0]) / 2
+        check_loader_gap(placed, boxes, banks, core, halo, snap, settings["wide_arrangement"][0], result)
 
     # keep-outs
-    halo = number("macro_halo")
     crowded = []
     for name, component in placed["components"].items():
         master = masters[component["master"]]
@@ -305,28 +358,28 @@ def main():
                 break
     result.check("keepout.halo", not crowded, f"no cell within {halo} um of a macro" if not crowded
                  else f"{len(crowded)} cells in a macro halo, such as {crowded[0]}")
-    strip = (core[0], bank_top + halo, core[2], bank_top + halo + number("strip_height"))
-    strip_cells = 0.0
-    for name, component in placed["components"].items():
-        master = masters[component["master"]]
-        if is_standard(master) and component["x"] is not None:
-            cell = box_of(component, masters)
-            if strip[1] <= (cell[1] + cell[3]) / 2 < strip[3]:
-                strip_cells += (cell[2] - cell[0]) * (cell[3] - cell[1])
-    strip_free = (strip[2] - strip[0]) * (strip[3] - strip[1])
-    overall = placed_cells / (core_area - macro_area)
-    strip_density = strip_cells / strip_free
-    result.check("keepout.strip", strip_density <= overall,
-                 f"bank data strip at {100 * strip_density:.1f}% density, the core's free area at {100 * overall:.1f}%")
+    if wide:
+        print("INFO keepout.strip: not applicable, the derivative's floorplan has no bank data strip")
+    else:
+        check_strip(placed, masters, core, bank_top + halo, number("strip_height"),
+                    placed_cells / (core_area - macro_area), result)
 
-    # pass-through fences
+    # pass-through fences, in the band of the pt_* pins: the bank row, or the derivative's own band
+    band_top = core[1] + number("band_height") if wide else bank_top
+    band_name = "pass-through band" if wide else "bank row"
     pattern = settings["passthrough_pattern"][0]
     members = {}
     for group, entry in placed["groups"].items():
         for member in entry["members"]:
             members[member] = entry["region"]
     fence_faults = []
-    fences = sorted(placed["regions"].items(), key=lambda item: item[1]["boxes"][0][0])
+    regions = placed["regions"].items()
+    if wide:
+        # the derivative's units also hold their channel registers in regions of their own
+        held = {entry["region"] for entry in placed["groups"].values()
+                if any(fnmatch.fnmatchcase(plain(member), pattern) for member in entry["members"])}
+        regions = [(region, entry) for region, entry in regions if region in held]
+    fences = sorted(regions, key=lambda item: item[1]["boxes"][0][0])
     if len(fences) != 2:
         fence_faults.append(f"{len(fences)} regions, not two")
     for index, (region, entry) in enumerate(fences[:2]):
@@ -336,8 +389,8 @@ def main():
         quarter = core[0] + core_width * (0.25 if index == 0 else 0.75)
         if abs((box[0] + box[2]) / 2 - quarter) > 0.1 * core_width:
             fence_faults.append(f"{region} is {(box[0] + box[2]) / 2 - quarter:+.1f} um from its quarter of the width")
-        if box[3] > bank_top + 1e-6:
-            fence_faults.append(f"{region} reaches above the bank row")
+        if box[3] > band_top + 1e-6:
+            fence_faults.append(f"{region} reaches above the {band_name}")
         for name, component in placed["components"].items():
             if component["x"] is None or not is_standard(masters[component["master"]]):
                 continue
@@ -352,7 +405,7 @@ def main():
     if loose:
         fence_faults.append(f"{len(loose)} pass-through flops in no fence, such as {plain(loose[0])}")
     result.check("keepout.fences", not fence_faults, "two pass-through fences, a quarter of the width from "
-                 "each edge, within the bank row, holding their stage alone" if not fence_faults
+                 f"each edge, within the {band_name}, holding their stage alone" if not fence_faults
                  else "; ".join(fence_faults[:4]))
 
     # pins
@@ -372,8 +425,8 @@ def main():
             pin_faults.append(f"{port} is not on the {side[0]} edge")
         if pin["layer"] not in SIGNAL_LAYERS:
             pin_faults.append(f"{port} is on {pin['layer']}")
-        if side[0] in ("west", "east") and (pin["layer"] != "M6" or not core[1] <= pin["y"] <= bank_top):
-            pin_faults.append(f"{port} is not on M6 within the bank row")
+        if side[0] in ("west", "east") and (pin["layer"] != "M6" or not core[1] <= pin["y"] <= band_top):
+            pin_faults.append(f"{port} is not on M6 within the {band_name}")
     result.check("pins.sides", not pin_faults, f"{len(placed['pins'])} pins on their edges and layers"
                  if not pin_faults else "; ".join(pin_faults[:4]) + f" ({len(pin_faults)} in all)")
 
@@ -395,6 +448,69 @@ def main():
 
     print(f"{'FAIL' if result.failures else 'PASS'} check_floorplan: {result.failures} failures")
     return 1 if result.failures else 0
+
+
+def check_strip(design, masters, core, bottom, height, overall, result):
+    strip = (core[0], bottom, core[2], bottom + height)
+    strip_cells = 0.0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if is_standard(master) and component["x"] is not None:
+            cell = box_of(component, masters)
+            if strip[1] <= (cell[1] + cell[3]) / 2 < strip[3]:
+                strip_cells += (cell[2] - cell[0]) * (cell[3] - cell[1])
+    strip_free = (strip[2] - strip[0]) * (strip[3] - strip[1])
+    strip_density = strip_cells / strip_free
+    result.check("keepout.strip", strip_density <= overall,
+                 f"bank data strip at {100 * strip_density:.1f}% density, the core's free area at {100 * overall:.1f}%")
+
+
+def loader_gap(design, boxes, banks):
+    """The free span of the south edge around the south pin row, and the row's own span."""
+    row = [pin["x"] for port, pin in design["pins"].items()
+           if pin["x"] is not None and any(fnmatch.fnmatchcase(port, p) for p in dict(PIN_SIDES)["south"])]
+    if not row or not banks:
+        return None
+    middle = (min(row) + max(row)) / 2
+    west = max([boxes[n][2] for n in banks if boxes[n][2] <= middle], default=None)
+    east = min([boxes[n][0] for n in banks if boxes[n][0] >= middle], default=None)
+    return west, east, min(row), max(row)
+
+
+def track_pitch(paths, layer):
+    for path in paths:
+        with open(path) as lef:
+            current = None
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["LAYER"] and len(words) > 1:
+                    current = words[1]
+                elif current == layer and words[:1] == ["PITCH"]:
+                    return float(words[1])
+    raise SystemExit(f"FAIL lef: no pitch for {layer}")
+
+
+def check_loader_gap(design, boxes, banks, core, halo, snap, arrangement, result):
+    """The loader gap must hold the south pin row with a halo on each side, so that no stream pin ends under a macro."""
+    found = loader_gap(design, boxes, banks)
+    if found is None:
+        result.check("macros.loader_gap", False, "no south pins or no banks to bound the gap")
+        return
+    west, east, row_west, row_east = found
+    west = core[0] if west is None else west
+    east = core[2] if east is None else east
+    needed = row_east - row_west + 2 * halo
+    # The width is held to half a database unit. The pins snap to their layer's tracks after the floorplan
+    # has centred the row in the gap, so each side may lose up to the snap.
+    passed = (east - west >= needed - 5e-4 and row_west - west >= halo - snap - 5e-4
+              and east - row_east >= halo - snap - 5e-4)
+    detail = (f"gap {west:.3f} to {east:.3f} um ({east - west:.3f} um) over the south pin row "
+              f"{row_west:.3f} to {row_east:.3f} um, which needs {needed:.3f} um with its halos "
+              f"({row_west - west:.3f} and {east - row_east:.3f} um free)")
+    if arrangement == "ends":
+        detail += (f"; with the units at the ends the loader's region is the pin row with its halos, "
+                   f"{row_west - halo:.3f} to {row_east + halo:.3f} um")
+    result.check("macros.loader_gap", passed, detail)
 
 
 def check_chains(design, masters, settings, result):

@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import Netlist  # noqa: E402
-from check_floorplan import read_def, read_lefs  # noqa: E402
+from check_floorplan import PIN_SIDES, read_def, read_lefs  # noqa: E402
 from check_spares import spare_faults, spare_settings  # noqa: E402
 from flow_settings import read_settings  # noqa: E402
 
@@ -140,21 +140,50 @@ def box(component, masters):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def bank_row(design, masters):
-    """The eight banks on the south edge, west to east."""
-    banks = sorted((box(component, masters) for component in design["components"].values()
-                    if component["master"] == "fakeram_256x64" and component["y"] is not None),
-                   key=lambda bank: bank[1])[:8]
-    return sorted(banks)
+def layout_plan(path):
+    """The floorplan settings that place the bank row and the loader gap."""
+    names = ["floorplan_plan", "bank_count", "core_margin", "macro_halo", "strip_height", "score_pattern"]
+    plan = read_settings(path, names)
+    if plan["floorplan_plan"][0] == "wide":
+        plan.update(read_settings(path, ["wide_arrangement"]))
+    return plan
 
 
-def check_loader_gap(design, masters):
-    """Cell density in the gap between the two inner bank-pair units, where the loader sits."""
-    banks = bank_row(design, masters)
-    if len(banks) != 8:
-        report("loader_gap", False, f"{len(banks)} banks found, 8 expected")
+def bank_row(design, masters, plan):
+    """The macros on the core's south edge other than score macros, west to east."""
+    south = design["die"][1] + float(plan["core_margin"][0])
+    return sorted(box(component, masters) for name, component in design["components"].items()
+                  if masters[component["master"]]["class"] == "BLOCK" and component["y"] is not None
+                  and component["y"] - south < 1.0
+                  and not fnmatch.fnmatchcase(name.replace("\\", ""), plan["score_pattern"][0]))
+
+
+def gap_region(design, banks, plan):
+    """The loader's region: between the inner units, or under the south pins when the units stand at the ends."""
+    inner = len(banks) // 2
+    bottom, top = min(bank[1] for bank in banks), max(bank[3] for bank in banks)
+    if plan.get("wide_arrangement", [""])[0] != "ends":
+        return (banks[inner - 1][2], bottom, banks[inner][0], top), ""
+    south = dict(PIN_SIDES)["south"]
+    row = [pin["x"] for port, pin in design["pins"].items()
+           if pin["x"] is not None and any(fnmatch.fnmatchcase(port, pattern) for pattern in south)]
+    if not row:
+        return None, "no south pins"
+    halo = float(plan["macro_halo"][0])
+    return (min(row) - halo, bottom, max(row) + halo, top), " under the south pins"
+
+
+def check_loader_gap(design, masters, plan):
+    """Cell density in the loader gap, where the loader sits."""
+    banks = bank_row(design, masters, plan)
+    bank_count = int(plan["bank_count"][0])
+    if len(banks) != bank_count:
+        report("loader_gap", False, f"{len(banks)} banks found, {bank_count} expected")
         return
-    gap = (banks[3][2], min(bank[1] for bank in banks), banks[4][0], max(bank[3] for bank in banks))
+    gap, where = gap_region(design, banks, plan)
+    if gap is None:
+        report("loader_gap", False, where)
+        return
     gap_area = (gap[2] - gap[0]) * (gap[3] - gap[1])
     loader = 0.0
     cells = 0.0
@@ -169,26 +198,34 @@ def check_loader_gap(design, masters):
             loader += overlap
     density = cells / gap_area
     report("loader_gap", density <= LOADER_DENSITY_LIMIT,
-           f"gap {gap[2] - gap[0]:.1f} x {gap[3] - gap[1]:.1f} um, cells fill {100 * density:.1f}% "
+           f"gap{where} {gap[2] - gap[0]:.1f} x {gap[3] - gap[1]:.1f} um, cells fill {100 * density:.1f}% "
            f"(at most {100 * LOADER_DENSITY_LIMIT:.0f}%), the loader's own {100 * loader / gap_area:.1f}%")
 
 
-def check_spares(netlist, design, masters, settings_path):
+def check_spares(netlist, design, masters, settings_path, plan):
     """Spares by kind and by region of the floorplan, and none of them in use."""
     pattern, ties = spare_settings(settings_path)
     spares, faults = spare_faults(netlist, pattern, ties)
     if not spares:
         report("spares", False, f"no cell matches {pattern}")
         return
-    settings = read_settings(settings_path, ["macro_halo", "strip_height"])
-    banks = bank_row(design, masters)
-    if len(banks) != 8:
-        report("spares", False, f"{len(banks)} banks found, 8 expected")
+    banks = bank_row(design, masters, plan)
+    bank_count = int(plan["bank_count"][0])
+    if len(banks) != bank_count:
+        report("spares", False, f"{len(banks)} banks found, {bank_count} expected")
         return
+    inner = len(banks) // 2
     bank_top = max(bank[3] for bank in banks)
-    strip_top = bank_top + float(settings["macro_halo"][0]) + float(settings["strip_height"][0])
     columns = ("west", "centre", "east")
-    rows = ("bank row", "strip", "upper")
+    # the derivative's units stand where the strip would be, so it has no strip row
+    if plan["floorplan_plan"][0] == "wide":
+        strip_top = bank_top
+        rows = ("bank units", "upper")
+        units = "bank units"
+    else:
+        strip_top = bank_top + float(plan["macro_halo"][0]) + float(plan["strip_height"][0])
+        rows = ("bank row", "strip", "upper")
+        units = "bank-pair units"
     kinds = {}
     regions = {}
     area = 0.0
@@ -203,8 +240,8 @@ def check_spares(netlist, design, masters, settings_path):
         count, kind_area = kinds.get(component["master"], (0, 0.0))
         kinds[component["master"]] = (count + 1, kind_area + size)
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
-        column = columns[0] if x < banks[3][2] else columns[2] if x >= banks[4][0] else columns[1]
-        row = rows[0] if y < bank_top else rows[1] if y < strip_top else rows[2]
+        column = columns[0] if x < banks[inner - 1][2] else columns[2] if x >= banks[inner][0] else columns[1]
+        row = rows[0] if y < bank_top else rows[1] if y < strip_top else rows[-1]
         cells, islands = regions.get((row, column), (0, 0))
         regions[(row, column)] = (cells + 1, islands + component["master"].startswith(ties[0]))
     logic = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
@@ -213,7 +250,7 @@ def check_spares(netlist, design, masters, settings_path):
     print("INFO spares.kinds: kind, cells, um2")
     for master, (count, kind_area) in sorted(kinds.items()):
         print(f"    {master:24s} {count:5d} {kind_area:8.1f}")
-    print("INFO spares.regions: islands and cells, west to east (split at the inner bank-pair units' edges)")
+    print(f"INFO spares.regions: islands and cells, west to east (split at the inner {units}' edges)")
     print(f"    {'':10s}" + "".join(f"{column:>16s}" for column in columns))
     for row in reversed(rows):
         print(f"    {row:10s}" + "".join(f"{'%d / %d' % tuple(reversed(regions.get((row, column), (0, 0)))):>16s}"
@@ -245,8 +282,9 @@ def main():
     if unknown:
         report("layout", False, f"no LEF for {', '.join(sorted(unknown))}")
     else:
-        check_loader_gap(design, masters)
-        check_spares(netlist, design, masters, arguments.settings)
+        plan = layout_plan(arguments.settings)
+        check_loader_gap(design, masters, plan)
+        check_spares(netlist, design, masters, arguments.settings, plan)
     if failures:
         print(f"check_implementation: {len(failures)} failures")
         sys.exit(1)
