@@ -433,6 +433,8 @@ class Split:
                     add("classes", "macros stated", [0.0, 0.0, 0.0, stated])
                 add("classes", "all", values[:3] + [values[3] + stated])
                 add("flavours", "macros", values[:3] + [values[3] + stated])
+                add("macros", cell, values[:3] + [values[3] + stated])
+                add("macros", "all", values[:3] + [values[3] + stated])
                 continue
             add("classes", group, values)
             add("classes", "cells", values)
@@ -655,8 +657,14 @@ def render(splits, labels, before, before_label):
     flavour_rows += [(f"flops, {flavour}", "flops " + flavour, False) for flavour in ("LVT", "RVT", "SLVT", "other")]
     flavour_rows += [("flops", "flops", False), ("macros", "macros", False)]
 
+    masters = set()
+    for table_set in tables + ([before_tables] if before else []):
+        masters.update(key for key in table_set["macros"] if key != "all")
+    macro_rows = [(master, master, False) for master in sorted(masters)] + [("macros", "all", False)]
+
     sections = [
         ("Classes", classes),
+        ("Macros by type, with the power stated in the sign-off configuration", table("macros", macro_rows, "macro")),
         ("Clock tree, by name and by connectivity", table("tree", tree_rows, "clock-tree cells")),
         ("Standard cells by unit", table("units", unit_rows, "unit")),
         ("Attribution of cells without a hierarchical name", table("attribution", attribution_rows, "unit from")),
