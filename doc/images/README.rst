@@ -1,13 +1,20 @@
 Layout pictures
 ===============
 
-``gmm_slice_placed.png`` is made by ``make picture``,
-``gmm_slice_routed.png`` by ``make routed-picture`` and
-``gmm_slice_spares.png`` by ``make spare-picture`` (``flow/picture.tcl``),
-all from the base layout of release 1.1, which run ``signoff-r11-1`` signed
-off (commit ``445963f``).
+``gmm_slice_placed.png`` is made by ``make picture`` (``flow/picture.tcl``)
+from the base layout of release 1.1, which run ``signoff-r11-1`` signed off
+(commit ``445963f``); release 1.3 changed no placement of macros, fences or
+islands. ``gmm_slice_routed.png`` and ``gmm_slice_spares.png`` are made by
+``make routed-picture`` and ``make spare-picture`` from the base layout of
+release 1.3, run ``power-4`` (commit ``c66a019``).
 
 ``gmm_slice_fast_placed.png`` and ``gmm_slice_fast_routed.png`` are made by
 ``make fast-picture`` and ``make fast-routed-picture`` from the 1.2 GHz
 grade's layout of run ``fast-3`` (commit ``b20af6a``). Its placement is that
 of the grade's first run, ``fast-1``.
+
+``gmm_slice_wide_placed.png`` and ``gmm_slice_wide_routed.png`` are made by
+``make wide-picture`` and ``make wide-routed-picture`` from the derivative's
+layout of run ``wide-1``. ``gmm_slice_wide_centre_placed.png`` is the placed
+picture of the plan's first arrangement, run ``wide-place-4c``
+(``FLOW_WIDE_ARRANGEMENT=centre``), against which the chosen one was judged.
