@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added cases
 S1 to S5, and a review of the first signed-off layout added L1 to L7, and a review of the
 release 1.1 plan added E1 to E4, a review of the release 1.2 plan added F1
-to F5, and a review of the release 1.3 plan added P1 to P5. Every
+to F5, a review of the release 1.3 plan added P1 to P5, and a review of
+the release 1.4 plan added W1 to W4. Every
 case below failed on the plan or the layout as first written. The table
 gives the fix that the design carries and the test or run that covers it.
 Runs named in the last column are runs of the top-level testbench
@@ -369,3 +370,52 @@ Runs named in the last column are runs of the top-level testbench
        are read at the ECO levels before the tree is taken.
      - sign-off's ``clock_slew_ps`` at the three levels of
        ``signoff-r13-1``; the slew row of the power recovery run record
+   * - W1
+     - high
+     - The 256x128's read pins lie inside the ``pt_*`` band, where M6 is
+       the only horizontal layer over a macro, so read words that cross a
+       unit's inner macro take the pass-through bus's tracks. The first
+       placement of the derivative reached 88.9% at the busiest cut, with
+       the capture registers pulled out of the channel.
+     - The capture registers, their gate and the pairs' address registers
+       are held in their unit's channel above the band, so each read word
+       rises before it crosses, and M6 capacity in the band is cut to 65%
+       at placement as at routing. The units stand at the core's ends.
+     - placement runs ``wide-place-1`` to ``wide-place-5`` (M6 in the band
+       from 88.9% to 47.0%); the route stage's count of run ``wide-1``
+       (45.3%, no overflow) and its cut report (53.9% over the units'
+       upper half)
+   * - W2
+     - high
+     - Built with release 1.2's flow, the derivative's cells would take
+       about 23.2 mW and leak 0.47 mW, near 67.4 mW in all against a bound
+       that the macros leave about 21.8 mW of.
+     - The derivative uses release 1.3's power plan, with the flops' flavour
+       judged on the updated kit's extraction, and the score macros count
+       at 1 mW.
+     - ``power_mw`` 63.46, cell power 21.39 and ``leakage_power_mw`` 1.11 mW
+       in ``signoff-wide-1``; the power split against release 1.3's base
+       and kit-update ECO (``power_wide.rst``); 1,522 tree and hold cells
+   * - W3
+     - medium
+     - The released scripts find the bank row by the 256x64's name, which
+       in the derivative matches only the score macros, so the power grid,
+       the place stage's track count and the floorplan checks fail or
+       divide by zero.
+     - The floorplan, power grid, band top and both checks find the
+       south-edge macros by placement against the core's south edge, and
+       the derivative's rules sit behind ``FLOW_FLOORPLAN=wide``.
+     - ``make wide-place`` in CI; ``make role-selftest`` and
+       ``wide-role-selftest``, ``wide-floorplan-rules-selftest`` and
+       ``wide-implementation-rules-selftest``; ``make released-unchanged``
+       and ``fast-unchanged``
+   * - W4
+     - low
+     - Sized from the loader's area over 84 um of height, the loader gap is
+       about 30.5 um, narrower than the ``prm_*`` pin row, so 48 stream
+       pins end under the inner macros.
+     - The gap is at least the pin row with its halos (41.3 um); with the
+       units at the ends the loader has the 147 um between them.
+     - ``macros.loader_gap`` of ``make wide-check-floorplan`` and the
+       ``loader_gap`` density of ``wide-check-implementation`` (39.3% under
+       the pins, at most 65%), each with its self-test

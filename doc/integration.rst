@@ -13,10 +13,11 @@ Hand-off views
 ``make views`` writes the views of the frozen design into
 ``build/views/frozen`` from its final layout, those of the kit-update ECO
 into ``build/views/eco``, those of the metal-only ECO (``gmm_slice_meco``)
-into ``build/views/meco`` and those of the 1.2 GHz grade
-(``gmm_slice_fast``) into ``build/views/fast``, each once that level's final
-layout exists. The ECO levels and the grade are extracted with the kit
-update's rules. The
+into ``build/views/meco``, those of the 1.2 GHz grade
+(``gmm_slice_fast``) into ``build/views/fast`` and those of the derivative
+(``gmm_slice_wide``) into ``build/views/wide``, each once that level's final
+layout exists. The ECO levels, the grade and the derivative are extracted
+with the kit update's rules. The
 small views are also kept under ``views/``, one folder for each level
 (``make update-views``). A change then shows up in review, and sign-off
 compares them with a fresh build. Each committed view says in its first
@@ -575,6 +576,55 @@ eight slices takes from the metal-only ECO level.
 The split by class, unit and flavour of each level against release 1.1's is
 in the power recovery run record (``make power-split``). The grade's power
 is that of release 1.2 (89.40 mW, 25.67 mW of it the cells').
+
+Derivative with wide parameter macros
+-------------------------------------
+
+The chip variant with the smaller power budget takes ``gmm_slice_wide``'s
+views (``views/wide``, ``make views-wide``) in the places of the 1.06 GHz
+slices. The derivative has the revised function, is built on the updated
+kit and extracted with its rules, and its outline, pin shapes (supply pins
+included) and pin order are release 1.0's, so the chip floorplan is
+unchanged. Its Liberty models are written at 943 ps and its handed-off
+constraints are those of the other 1.06 GHz levels. The block holds seven
+macros (four ``fakeram_256x128``, the frame macro and two score macros), all
+empty in the GDS as in the other levels.
+
+``make check-views`` passed on its views: the LEF matches release 1.0's in all
+994 pins, the model agrees with the flat netlist in 1,884 slacks at SS and at
+FF, and two abutted copies keep +661.1 ps of setup and +111.4 ps of hold on
+the 257 pass-through paths (run ``wide-1``, commit ``6c0e471``).
+
+.. list-table:: Power of the derivative at the workload at SS (run ``signoff-wide-1``)
+   :header-rows: 1
+
+   * - figure
+     - ``gmm_slice_wide``
+     - meaning
+   * - ``power_mw``
+     - 63.46 mW
+     - total, at most 64.0 mW
+   * - ``macro_power_mw``
+     - 42.07 mW
+     - the seven SRAM macros (estimate)
+   * - cell power
+     - 21.39 mW
+     - standard cells, at most 22.4 mW
+   * - ``sequential_power_mw``
+     - 11.48 mW
+     - flops, latches and clock gates
+   * - ``combinational_power_mw``
+     - 5.73 mW
+     - logic and buffers
+   * - ``clock_power_mw``
+     - 4.18 mW
+     - clock trees
+   * - ``leakage_power_mw``
+     - 1.11 mW
+     - leakage at SS, 0.90 mW of it the macros', at most 1.20 mW
+   * - ``ir_drop_pct``
+     - 1.61%
+     - worst static drop with 4.0 mW for each 256x128 (estimate)
 
 Scan
 ----

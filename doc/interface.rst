@@ -328,6 +328,9 @@ The rounding term ``R`` depends on the level:
    * - ``gmm_slice_fast``
      - 16
      - rounded to nearest, half up (1.2 GHz grade of release 1.2)
+   * - ``gmm_slice_wide``
+     - 16
+     - rounded to nearest, half up (derivative of release 1.4)
 
 Rounded down, the interpolated correction is never above its exact value, so
 each merge is about half a score unit low on average and a state of 32
@@ -339,6 +342,11 @@ same at every level, so a merge whose rounded-down result already reaches
 The reference model and the cases under ``tests/cases/`` take ``R`` as 0.
 The metal-only ECO's RTL, model and cases are a patched copy of them, which
 ``make meco-sources`` builds.
+
+The derivative ``gmm_slice_wide`` keeps each bank pair's 256 rows of 128 bits
+in one 256x128 macro instead of two 256x64 banks. Its ports, timing at the
+ports and behaviour are those of ``gmm_slice_meco`` cycle for cycle, and the
+same bench, model and cases verify it.
 
 Flow control and order
 ----------------------

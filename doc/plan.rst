@@ -507,3 +507,72 @@ Every change sits behind one flow setting, ``FLOW_POWER_PLAN``, whose default
 is release 1.2's flow. The base's rules set it and the grade's do not, and
 ``make signoff`` compares the grade's final DEF and netlist with release
 1.2's by hash.
+
+Release 1.4
+-----------
+
+Release 1.4 adds a derivative of the slice, ``gmm_slice_wide``, for a variant
+of the chip with a smaller power budget, which takes it in the places of the
+1.06 GHz slices on the same chip floorplan. The four released levels stay as
+released: ``make signoff`` compares the final DEF and netlist of the base and
+its two ECO levels with release 1.3's by hash (``make released-unchanged``)
+and those of the grade with release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - start
+     - netlist and function
+   * - ``gmm_slice_wide``
+     - RTL, on the updated kit from synthesis on
+     - the revised sources of release 1.1 with one ``fakeram_256x128`` per
+       bank pair, F = 4, top module ``gmm_slice``
+
+Each bank pair drives one 256x128 macro through its own wrapper
+(``gmm_sram_256x128``), and the project's model of the macro replaces the
+word on a write, since the kit's model ORs writes into the old word. The row
+mapping, the alternation of a Gaussian's reads between the pairs, the address
+register beside the pins and the separation of the fill and scored sets stay,
+so every port sees the revised sources' behaviour cycle for cycle. The
+derivative's files stand in ``wide/``, which ``make wide-sources`` lays over a
+copy of the revised sources, and the bench's file list there names a read
+check for one macro per pair in place of the locked one.
+
+The derivative meets every target of the requirements at 943 ps in both
+modes on the updated kit, and at the workload at SS total power of at most
+64.0 mW, cell power of at most 22.4 mW, leakage of at most 1.20 mW with the
+macros, and setup slack of at least 20 ps in every mode and corner. Static
+drop is judged with 4.0 mW for each 256x128, 3 mW for the frame macro and
+1 mW for each score macro. The macros take about 42.2 mW by their views and
+the stated power, which leaves about 21.8 mW for the cells, so the
+derivative is built with release 1.3's power plan.
+
+Floorplan
+~~~~~~~~~
+
+The die, core and every pin are release 1.0's, and each 256x128 stands 84 um
+of the core's 128.5 um. Two units stand on the south edge, each the set-0
+and set-1 macros of one pair with their pins facing a shared 11 um channel,
+pair 0 at the core's west end and pair 1 at its east end, so each stream beat
+still writes half its data to each side. The score macros stand one over the
+other on the east edge and the east unit beside them, and the frame macro
+sits where the released floorplan puts it, with 67.5 um free on its pin
+side. The loader, the frame columns and the pass-through fences share the
+147 um between the units.
+
+The read pins lie in the lowest 37 um of each macro, inside the ``pt_*``
+band, over which M6 is the pass-through bus's. The capture registers, their
+clock gate and the pairs' address registers are held in their unit's channel
+above the band, so each read word rises in the channel before it crosses the
+inner macro, and M6 capacity in the band is cut to 65% at placement as at
+routing. The plan's first arrangement, with the units flush with a 41 um
+loader gap in the centre, was placed beside this one and lost on every
+measure but one: M6 in the band at 63.9% against 41.3%, 4,216 tracks over
+the adjusted capacity against 273, and 59 ps of core slack against 121.
+The score macros on the east edge and the frame macro's place come from the
+supply pins: the grid's M8 straps end on vias where core M5 straps meet the
+east edge, and fill the channel over the frame macro, so only this placement
+of macros gives release 1.0's supply pins shape for shape. The derivative's
+run record gives the figures of both arrangements and the wires at each cut.
