@@ -703,6 +703,22 @@ wide-bench: wide-sources
 wide-reset-sim: wide-sources
 	BENCH_ROOT=$(WIDE_SOURCES) tools/bench_poppy.sh
 
+# The same runs on the derivative's final netlist, with the kit's cell models and the macros' models. The
+# pair read check names the RTL's hierarchy and stays out.
+WIDE_NETLIST_SIM = $(WIDE_DIR)/netlist_sim
+.PHONY: wide-netlist-reset-sim
+wide-netlist-reset-sim: wide-sources scan-models
+	test -f $(WIDE_DIR)/layout/7_final.v
+	rm -rf $(WIDE_NETLIST_SIM) && mkdir -p $(WIDE_NETLIST_SIM)/rtl $(WIDE_NETLIST_SIM)/sim $(WIDE_NETLIST_SIM)/tb
+	cp $(WIDE_SOURCES)/rtl/gmm_pkg.sv $(WIDE_NETLIST_SIM)/rtl/
+	cp $(WIDE_DIR)/layout/7_final.v $(WIDE_NETLIST_SIM)/rtl/gmm_slice.sv
+	cp $(addprefix $(WIDE_SOURCES)/sim/,$(addsuffix .sv,$(WIDE_MACROS))) $(WIDE_NETLIST_SIM)/sim/
+	cp $(WIDE_SOURCES)/tb/gmm_slice_tb.sv $(WIDE_SOURCES)/tb/runs.txt $(WIDE_NETLIST_SIM)/tb/
+	ln -s $(abspath $(WIDE_SOURCES)/tests) $(WIDE_NETLIST_SIM)/tests
+	{ echo rtl/gmm_pkg.sv; echo rtl/gmm_slice.sv; for macro in $(WIDE_MACROS); do echo sim/$$macro.sv; done; \
+	  ls $(abspath $(SCAN_CELLS))/*.v; echo tb/gmm_slice_tb.sv; } > $(WIDE_NETLIST_SIM)/tb/gmm_slice_tb.f
+	BENCH_ROOT=$(WIDE_NETLIST_SIM) tools/bench_poppy.sh
+
 # a read enable stuck on in a copy of the derivative's sources must fail the read check alone
 wide-read-check-selftest: wide-sources
 	scripts/wide_read_check_selftest.sh
@@ -822,7 +838,7 @@ signoff: final routed-picture spare-picture
 	$(MAKE) wide-check-floorplan
 	$(MAKE) wide-check-implementation
 	$(MAKE) wide-scan-sim
-	$(MAKE) wide-bench wide-reset-sim wide-check views
+	$(MAKE) wide-bench wide-reset-sim wide-netlist-reset-sim wide-check views
 	$(MAKE) check-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco

@@ -304,8 +304,8 @@ Power against release 1.3
 -------------------------
 
 ``runs/power_wide.rst`` (``make power-split``, generated) splits
-``signoff-wide-1`` against release 1.3's base and kit-update ECO (run
-``release-4``):
+``signoff-wide-2`` against release 1.3's base and kit-update ECO (run
+``release-4``) by class, unit, flavour and macro type:
 
 .. list-table:: Power at the workload at SS, mW
    :header-rows: 1
@@ -346,7 +346,9 @@ Power against release 1.3
 The macros take 14.03 mW less than the base's: 11.44 mW of clock-pin energy,
 0.52 mW of leakage and 0.07 mW of pin switching by their views, and 2 mW of
 the power stated for the drop, since four 256x128 at 4 mW and the two score macros at 1 mW replace
-eight banks and two score macros at 2 mW. The standard cells take 0.42 mW more
+eight banks and two score macros at 2 mW. By type the four 256x128 take
+27.97 mW with their stated 16 mW, the two score macros 7.97 mW and the frame
+macro 6.12 mW. The standard cells take 0.42 mW more
 than the kit-update ECO's, on the same updated kit: 0.45 mW more in the tree
 and 0.20 mW more in the flops, of which 932 stayed LVT under the 45 ps margin
 at placement against the base's 519, and 0.26 mW less in the repair buffers.
@@ -357,7 +359,10 @@ Not checked
 - The pair read check runs on the RTL only (``make wide-bench``,
   ``make wide-reset-sim`` and its self-test); sign-off's bench and mutant runs
   build the locked bench alone, and mutant 14 survives there as it does on the
-  slice.
+  slice. The four-state runs on the final netlist
+  (``make wide-netlist-reset-sim``, all 12 pass) leave it out too, since it
+  names the RTL's hierarchy, and have no self-test of their own beyond the
+  RTL's (``make reset-sim-selftest``).
 - Mutant 17 (a score macro's chip enable stuck on) survives the derivative's
   draw. It lies in the revised sources' score buffer, not in the derivative's
   files, and by reading it only adds reads that no output uses; that was not

@@ -540,6 +540,105 @@ changes that its record gives.
      - 0
      - 53,029 (ECOs 53,067, grade 55,581), spares included
      - 9,153.5 (ECOs 9,150.2, grade 9,374.4)
+   * - wide-syn-1
+     - ae845e0, the derivative's sources on the updated kit (``make wide-synth``)
+     - 4
+     - synthesis (ideal clocks)
+     - -110.8
+     -
+     -
+     -
+     -
+     - 47,504
+     - 7,603.3
+   * - wide-place-1
+     - the flow of 125e6b3 before the changes that the record lists: centre arrangement, capture registers free
+     - 4
+     - detailed placement; M6 in the band 88.9%
+     - +75.7
+     - 0
+     -
+     -
+     -
+     - 50,119
+     -
+   * - wide-place-2
+     - the same with the band's M6 cut to 65% at placement
+     - 4
+     - detailed placement; M6 in the band 86.1%
+     - +75.7
+     - 0
+     -
+     -
+     -
+     - 50,119
+     -
+   * - wide-place-3c, wide-place-3e
+     - capture registers held in the whole channel; centre and ends
+     - 4
+     - detailed placement; M6 in the band 112.3%, 93.9%
+     - +53.1, +60.0
+     - 0
+     -
+     -
+     -
+     - 50,308, 50,014
+     -
+   * - wide-place-4c, wide-place-4e
+     - capture registers held in the channel above the band; centre and ends
+     - 4
+     - detailed placement; M6 in the band 63.9%, 41.3%; 4,216 and 273 tracks over the adjusted capacity
+     - +59.1, +120.9
+     - 0
+     -
+     -
+     -
+     - 50,463, 49,719
+     -
+   * - wide-place-5
+     - 125e6b3, ends with the score macros on the east edge and the frame macro at the released place
+     - 4
+     - detailed placement; M6 in the band 47.0%; 243 tracks over the adjusted capacity
+     - +56.5
+     - 0
+     -
+     -
+     -
+     - 49,790 and 870 spares
+     -
+   * - wide-1
+     - 125e6b3, rebuilt to the same DEF and netlist with b6483ba (``make wide-final``)
+     - 4
+     - GDS
+     - +94.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 52,207 and 870 spares
+     - 9,079.3 with the spares
+   * - signoff-wide-1
+     - b6483ba, whole sign-off of the derivative on the layout of ``wide-1``
+     - 4
+     - sign-off: all checks pass but ``record`` (no row yet)
+     - +103.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 53,082 with the spares
+     - 9,182.7
+   * - signoff-wide-2
+     - b6483ba, the same with ``--record``
+     - 4
+     - sign-off with the record written
+     - +103.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 53,082 with the spares
+     - 9,182.7
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -550,7 +649,9 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``rounded_interpolation.rst`` (the revised bench on both RTLs),
 ``fast_clock_tree.rst`` (``fast-tree-0`` to ``fast-tree-4``),
 ``power_recovery.rst`` (``power-1`` to ``power-4``, ``eco-r13-1``,
-``meco-r13-1``, ``signoff-r13-1`` and ``release-4``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
+``meco-r13-1``, ``signoff-r13-1`` and ``release-4``), ``derivative.rst``
+(``wide-syn-1``, ``wide-place-1`` to ``wide-place-5``, ``wide-1``,
+``signoff-wide-1`` and ``signoff-wide-2``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
 layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
 figures of the three base levels from ``signoff-r13-1`` and those of the
 grade from ``signoff-r12-1``, which the record check compares later runs

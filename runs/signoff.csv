@@ -99,3 +99,28 @@ gmm_slice_meco,setup_slack_ns,0.052437
 gmm_slice_meco,synth_cells,47602
 gmm_slice_meco,timed_endpoints,56379
 gmm_slice_meco,wire_length_um,494046
+gmm_slice_wide,bench_cycles,18898
+gmm_slice_wide,bench_first_handover_cycles,1309.3
+gmm_slice_wide,bench_frame_scores_per_cycle,0.7966
+gmm_slice_wide,bench_frame_scores_per_cycle_n32,0.7791
+gmm_slice_wide,bench_frame_scores_per_cycle_n8,0.7166
+gmm_slice_wide,bench_frame_set_latency_cycles,689.3
+gmm_slice_wide,bench_frames_per_fetch,4
+gmm_slice_wide,bench_workload_end_ns,17536
+gmm_slice_wide,bench_workload_start_ns,376.391
+gmm_slice_wide,cell_area_um2,9182.67
+gmm_slice_wide,cell_power_mw,21.3936
+gmm_slice_wide,core_area_um2,33034.8
+gmm_slice_wide,core_aspect_ratio,2
+gmm_slice_wide,die_area_um2,33872.3
+gmm_slice_wide,excepted_endpoints,817
+gmm_slice_wide,exceptions,10
+gmm_slice_wide,hold_slack_ns,0.003843
+gmm_slice_wide,max_delays_ns,0.943
+gmm_slice_wide,period_ns,0.943
+gmm_slice_wide,power_mw,63.4642
+gmm_slice_wide,scoring_efficiency,0.99575
+gmm_slice_wide,setup_slack_ns,0.103393
+gmm_slice_wide,synth_cells,47504
+gmm_slice_wide,timed_endpoints,56299
+gmm_slice_wide,wire_length_um,457845

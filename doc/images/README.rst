@@ -1,12 +1,12 @@
 Layout pictures
 ===============
 
-``gmm_slice_placed.png`` is made by ``make picture`` (``flow/picture.tcl``)
-from the base layout of release 1.1, which run ``signoff-r11-1`` signed off
-(commit ``445963f``); release 1.3 changed no placement of macros, fences or
-islands. ``gmm_slice_routed.png`` and ``gmm_slice_spares.png`` are made by
-``make routed-picture`` and ``make spare-picture`` from the base layout of
-release 1.3, run ``power-4`` (commit ``c66a019``).
+``gmm_slice_placed.png``, ``gmm_slice_routed.png`` and
+``gmm_slice_spares.png`` are made by ``make picture``, ``make routed-picture``
+and ``make spare-picture`` (``flow/picture.tcl``) from the base layout of
+release 1.3, run ``power-4`` (commit ``c66a019``); the placed picture was
+drawn again from the same layout, rebuilt to release 1.3's hashes, at commit
+``b6483ba``.
 
 ``gmm_slice_fast_placed.png`` and ``gmm_slice_fast_routed.png`` are made by
 ``make fast-picture`` and ``make fast-routed-picture`` from the 1.2 GHz
