@@ -674,7 +674,8 @@ $(WIDE_DESIGN): $(WIDE_DIR)/sources.sha256
 # the updated kit from synthesis on, release 1.3's power plan with the flops' flavour judged on the updated
 # kit's layer RC, and the floorplan rules of the derivative. wide-NAME makes NAME for it, so wide-synth,
 # wide-place, wide-final or wide-early.
-# The comparison of arrangements (FLOW_WIDE_ARRANGEMENT=ends) lays out in a folder of its own.
+# The plan's first arrangement, kept for the comparison (FLOW_WIDE_ARRANGEMENT=centre), lays out in a folder
+# of its own.
 WIDE_KIT_DIR = $(ECO_KIT_DIR)
 WIDE_LAYOUT_DIR = $(WIDE_DIR)/layout$(if $(FLOW_WIDE_ARRANGEMENT),_$(FLOW_WIDE_ARRANGEMENT))
 wide_vars = SYNTH_DIR=$(WIDE_DIR)/synth LAYOUT_DIR=$(WIDE_LAYOUT_DIR) EQUIV_DIR=$(WIDE_DIR)/equivalence \

@@ -395,7 +395,7 @@ Runs named in the last column are runs of the top-level testbench
        at 1 mW.
      - ``power_mw`` 63.46, cell power 21.39 and ``leakage_power_mw`` 1.11 mW
        in ``signoff-wide-1``; the power split against release 1.3's base
-       and kit-update ECO (``power_wide.rst``); 1,522 tree and hold cells
+       and kit-update ECO (``power_wide.rst``); 1,517 tree and hold cells
    * - W3
      - medium
      - The released scripts find the bank row by the 256x64's name, which

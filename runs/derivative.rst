@@ -125,6 +125,11 @@ turns, and the crossings leave the band (``wide-place-4``).
      - +59.1 ps
      - +120.9 ps
 
+.. image:: ../doc/images/gmm_slice_wide_centre_placed.png
+   :width: 600
+
+The centre arrangement at placement (``wide-place-4c``).
+
 The ends arrangement won on every figure but the capture-to-select stage,
 which keeps more than 300 ps in both. In the centre arrangement the two
 units, the loader and the frame macro crowd the middle of the core, the
@@ -203,6 +208,12 @@ with free tracks), and the route stage's own count of M6 in the band was
 45.3% at its busiest cut. The busiest M2 and M4 cuts lie at x 168.1 um, just
 west of the east fence; no gcell edge there is over its tracks.
 
+.. image:: ../doc/images/gmm_slice_wide_placed.png
+   :width: 600
+
+The chosen floorplan at placement (``wide-place-5``), with the channel
+regions above the band and the two pass-through fences in it.
+
 Closure
 -------
 
@@ -236,10 +247,17 @@ with the flow of the commit that records it.
 
 The slice's tree and hold repair at their causes (SRAM clocks on early
 leaves, input registers beside the macro pins, the pipeline tree) carried
-over unchanged. The tree and hold cells of the final netlist are 946 and 576
-(1,522 against 1,795), of which 438 are the input ports' hold cells. The seven SRAM clock pins lead their
+over unchanged. ``scripts/hold_classes.py`` counts 946 tree cells and 571
+hold buffers in the final netlist (1,517 against 1,795; the base has 1,330),
+433 of the hold buffers on port paths, 129 on functional paths and 9 on scan
+links. The seven SRAM clock pins lead their
 registers by 63.7 to 105.9 ps at SS. The tree has 309 more cells than the
 base's (767 leaf buffers against 507); the cause was not traced.
+
+.. image:: ../doc/images/gmm_slice_wide_routed.png
+   :width: 600
+
+The routed layout of ``wide-1``.
 
 Sign-off
 --------
