@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of ``gmm_slice`` adds a fifth level, the derivative
+``gmm_slice_wide``, for a variant of the chip with a smaller power budget. It
+is ``make release`` on a clean checkout of ``2b9a27b`` (run
+``release-5``), which ended ``SIGNOFF PASS`` on all five levels with the
+release bars. The four released levels are as released: the final DEF and
+netlist of the base and its two ECO levels hash as release 1.3's, and those
+of the grade as release 1.2's.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``gmm_slice_wide``: the revised sources with each bank pair's two 256x64
+  banks in one ``fakeram_256x128`` (``wide/``, ``make wide-sources``), built
+  at 943 ps on the updated kit with release 1.3's power plan. Its bench is
+  the locked one with its own file list and a read check for one macro per
+  pair.
+- The flow setting ``FLOW_FLOORPLAN=wide`` carries the derivative's
+  floorplan: the two units at the core's ends, the capture registers held in
+  their channels above the pass-through band, the band's M6 cut to 65% at
+  placement, and the score and frame macros placed so that the supply pins
+  are release 1.0's. Without it the flow is release 1.3's.
+- The floorplan, power grid, band top and the floorplan and implementation
+  checks find the bank row by placement against the core's south edge, each
+  with a self-test.
+- ``make released-unchanged`` holds the base and its ECO levels to release
+  1.3's hashes, as ``make fast-unchanged`` holds the grade to release 1.2's.
+- The power split has a table of the macros by type.
+
+Figures
+~~~~~~~
+
+Run ``signoff-wide-2`` on the layout of run ``wide-1`` (derivative run
+record), against release 1.3's base in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``gmm_slice_wide``
+   * - total power, at most 64.0 mW
+     - 63.46 (76.75)
+   * - cell power, at most 22.4 mW
+     - 21.39 (20.65)
+   * - leakage, at most 1.20 mW
+     - 1.11 (1.62)
+   * - setup at SS, at least 20 ps
+     - +103.4 (+54.3)
+   * - hold at FF
+     - +3.8 (+4.6)
+   * - clock-pin slew at TT, at most 60 ps
+     - 45.9 (47.5)
+   * - tree and hold cells, at most 1,795
+     - 1,517 (1,330)
+   * - static IR drop, at most 3%
+     - 1.61% (2.02%)
+
+Open
+~~~~
+
+Nothing is pending. The derivative's total power keeps 0.54 mW under its
+bound, its tree is half again as large as the base's, most likely to balance the branches to the units at the core's ends,
+and its pair read check runs on the RTL only.
+
 Release 1.3
 -----------
 

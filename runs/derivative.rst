@@ -252,7 +252,13 @@ hold buffers in the final netlist (1,517 against 1,795; the base has 1,330),
 433 of the hold buffers on port paths, 129 on functional paths and 9 on scan
 links. The seven SRAM clock pins lead their
 registers by 63.7 to 105.9 ps at SS. The tree has 309 more cells than the
-base's (767 leaf buffers against 507); the cause was not traced.
+base's (767 leaf buffers against 507). Under the lane array's 42 clock gates
+lie 389 tree buffers against the base's 196, though each gate's registers
+spread over about the same box (43 x 29 um against 46 x 26 um), and the core
+tree's mean insertion at SS is 281 ps against 258 ps, with 58 ps of skew
+against 36. The likely cause is that the gated branches are padded to match
+the longer ungated branches out to the units at the core's ends; that was
+not proved, and the tree was not rebuilt to test it.
 
 .. image:: ../doc/images/gmm_slice_wide_routed.png
    :width: 600
@@ -317,6 +323,11 @@ every check but ``record``, which had no row yet, and run ``signoff-wide-2``
      - at most 25%
 
 Total power is 0.54 mW under its bound, the narrowest margin of the level.
+
+Run ``release-5`` (``make release`` on a clean checkout of ``2b9a27b``)
+rebuilt the derivative to the same final DEF and netlist as ``wide-1`` and
+ended ``SIGNOFF PASS`` on it with the release bars, every recorded figure met
+again.
 
 Power against release 1.3
 -------------------------

@@ -639,6 +639,17 @@ changes that its record gives.
      - 0
      - 53,082 with the spares
      - 9,182.7
+   * - release-5
+     - 2b9a27b, clean checkout beside the lock, ``make release``
+     - 4
+     - sign-off of all five levels with the release bars: PASS, PASS, PASS, PASS, PASS
+     - +54.3 (ECOs +52.4, grade +42.0, derivative +103.4)
+     - 0
+     - +4.6 (ECOs +5.5, grade +0.9, derivative +3.8)
+     - 0
+     - 0
+     - 53,029 (ECOs 53,067, grade 55,581, derivative 53,082), spares included
+     - 9,153.5 (ECOs 9,150.2, grade 9,374.4, derivative 9,182.7)
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -651,7 +662,7 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``power_recovery.rst`` (``power-1`` to ``power-4``, ``eco-r13-1``,
 ``meco-r13-1``, ``signoff-r13-1`` and ``release-4``), ``derivative.rst``
 (``wide-syn-1``, ``wide-place-1`` to ``wide-place-5``, ``wide-1``,
-``signoff-wide-1`` and ``signoff-wide-2``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
+``signoff-wide-1``, ``signoff-wide-2`` and ``release-5``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
 layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
 figures of the three base levels from ``signoff-r13-1`` and those of the
 grade from ``signoff-r12-1``, which the record check compares later runs
