@@ -21,3 +21,8 @@ proc repair_on_extracted_wires {hold_margin rules} {
   repair_routed_timing -hold_margin $hold_margin -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $rules]
 }
+
+# Slew and capacitance limits alone repaired on extracted wires, with the changed nets routed again.
+proc repair_limits_on_extracted_wires {rules} {
+  repair_routed_timing -skip_hold -extract_args [list -ext_model_file $rules]
+}
