@@ -102,7 +102,8 @@ early-meco: meco-synth kit
 	signoff run signoff/$(TOP)_meco.toml --early $(MECO_SYNTH_DIR)/$(TOP).v --out $(BUILD)/signoff/$(TOP)_meco.early
 
 # continuous integration: sources and bench of the base, of the revised function, of the 1.2 GHz grade and of
-# the derivative, the flow through placement, equivalence and constraints
+# the derivative, the flow through placement, equivalence and constraints, and the compact's flow through
+# placement with its checks (its sources are the revised ones, whose bench runs above)
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP).ci
 	$(MAKE) kit meco-sources
@@ -125,6 +126,13 @@ ci:
 	$(MAKE) wide-floorplan-rules-selftest wide-role-selftest
 	$(MAKE) wide-equiv-placed
 	$(MAKE) wide-early
+	$(MAKE) compact-sources
+	signoff run signoff/$(TOP)_compact.toml --only lock,design -j 8 --out $(BUILD)/signoff/$(TOP)_compact.ci
+	$(MAKE) compact-place
+	$(MAKE) compact-check-floorplan
+	$(MAKE) compact-rules-selftest compact-floorplan-stop-selftest compact-role-selftest
+	$(MAKE) compact-equiv-placed
+	$(MAKE) compact-early
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
@@ -146,7 +154,7 @@ recovery = $(filter recovery,$(FLOW_POWER_PLAN))
 
 # a stage's words: the tools' versions, and the settings that a grade gives the flow through its environment
 stage_words = $(layout_versions) $(FLOW_KIT_DIR) $(FLOW_REFERENCE_ON_WIRES) $(FLOW_CLOCK_PLAN) $(FLOW_POWER_PLAN) \
-  $(FLOW_FLOORPLAN) $(FLOW_WIDE_ARRANGEMENT)
+  $(FLOW_FLOORPLAN) $(FLOW_WIDE_ARRANGEMENT) $(FLOW_COMPACT_ARRANGEMENT)
 
 # a stage that fails its checks after writing its database must not leave it behind as done
 .DELETE_ON_ERROR:
@@ -158,7 +166,7 @@ picture: $(LAYOUT_DIR)/4_place.png
 
 $(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/floorplan_wide.tcl flow/scan_swap.tcl \
-	  $(FLOW_OUTLINE),$(stage_words))
+	  $(FLOW_OUTLINE) $(if $(filter compact,$(FLOW_FLOORPLAN)),flow/floorplan_compact.tcl),$(stage_words))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call run_layout,floorplan)
@@ -226,7 +234,7 @@ role-selftest: $(LAYOUT_DIR)/1_floorplan.odb
 	SELFTEST_FLOORPLAN=$< BUILD_DIR=$(ROLE_BAD_DIR) $(LAYOUT_TOOL) -exit flow/role_selftest.tcl \
 	  > $(ROLE_BAD_DIR)/role_selftest.log 2>&1 || { tail -5 $(ROLE_BAD_DIR)/role_selftest.log; exit 1; }
 	grep '^role selftest' $(ROLE_BAD_DIR)/role_selftest.log
-	$(if $(FLOW_FLOORPLAN),,if BUILD_DIR=$(ROLE_BAD_DIR) $(LAYOUT_TOOL) -exit flow/pdn.tcl > $(ROLE_BAD_DIR)/pdn.log 2>&1; then \
+	$(if $(filter wide,$(FLOW_FLOORPLAN)),,if BUILD_DIR=$(ROLE_BAD_DIR) $(LAYOUT_TOOL) -exit flow/pdn.tcl > $(ROLE_BAD_DIR)/pdn.log 2>&1; then \
 	  echo "role selftest: the power grid took a lifted bank row"; exit 1; fi; \
 	  grep -q 'pdn: no macro on the core.s south edge' $(ROLE_BAD_DIR)/pdn.log && echo "role selftest: the power grid stopped")
 	awk '/^ *fakeram_256x(64|128) .*g_set.1.\.u_east/ {skip = 1} !skip {print} skip && /\);/ {skip = 0}' $(NETLIST_FILE) \
@@ -306,6 +314,12 @@ $(LAYOUT_DIR)/7_final.png: $(LAYOUT_DIR)/routed_picture.sha256
 	  > $(LAYOUT_DIR)/routed_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
 
+# the placement's global-route gcells over capacity, over the macros and fences
+.PHONY: congestion-map
+congestion-map: $(LAYOUT_DIR)/4_place.odb
+	python3 scripts/congestion_map.py --def $(LAYOUT_DIR)/4_place.def --report $(LAYOUT_DIR)/4_place.congestion.rpt \
+	  --lef $(LAYOUT_LEF) --out $(LAYOUT_DIR)/4_place.congestion.png
+
 # wires at every north-south cut by horizontal layer and height band, from the route guides of a stage
 .PHONY: cut-report
 CUT_STAGE = 4_place
@@ -328,6 +342,13 @@ clock-arrivals: export STAGE ?= 7_final
 clock-arrivals:
 	test -f $(LAYOUT_DIR)/$(STAGE).odb
 	$(call run_layout,clock_arrivals)
+
+# the clock census of scripts/clock_compare.py, seen to fail on broken copies of the routed netlist
+.PHONY: clock-census-selftest
+clock-census-selftest: scan-models
+	test -f $(LAYOUT_DIR)/7_final.v
+	python3 scripts/clock_census_selftest.py $(BUILD)/clock_census/selftest --netlist $(LAYOUT_DIR)/7_final.v \
+	  --models $(SCAN_CELLS)/*.v
 
 # the spare islands alone, over the macros and fences
 .PHONY: spare-picture
@@ -605,6 +626,34 @@ released-unchanged-selftest:
 	done
 	@echo "released selftest: a changed DEF or netlist of every released level failed the comparison"
 
+# The derivative stays as released 1.4: its final DEF and netlist must hash as that release's, which
+# make wide-release-hashes wrote from the build of run release-5.
+.PHONY: wide-unchanged wide-unchanged-selftest wide-release-hashes
+WIDE_RELEASED = release/release-1.4.sha256
+WIDE_BAD_DIR = $(WIDE_DIR)/unchanged_selftest
+
+wide-unchanged:
+	cd $(WIDE_DIR)/layout && sha256sum --strict -c $(abspath $(WIDE_RELEASED))
+
+wide-release-hashes:
+	cd $(WIDE_DIR)/layout && sha256sum 7_final.def 7_final.v > $(abspath $(WIDE_RELEASED))
+
+# one bank macro of the other orientation in the DEF, and one cell of another drive in the netlist
+wide-unchanged-selftest:
+	rm -rf $(WIDE_BAD_DIR) && mkdir -p $(WIDE_BAD_DIR)/def $(WIDE_BAD_DIR)/v
+	cp $(WIDE_DIR)/layout/7_final.v $(WIDE_BAD_DIR)/def/
+	cp $(WIDE_DIR)/layout/7_final.def $(WIDE_BAD_DIR)/v/
+	sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_R /' $(WIDE_DIR)/layout/7_final.def > $(WIDE_BAD_DIR)/def/7_final.def
+	sed '0,/^ *BUFx2_ASAP7_75t_L /s//  BUFx3_ASAP7_75t_L /' $(WIDE_DIR)/layout/7_final.v > $(WIDE_BAD_DIR)/v/7_final.v
+	test "$$(diff $(WIDE_DIR)/layout/7_final.def $(WIDE_BAD_DIR)/def/7_final.def | grep -c '^>')" = 1
+	test "$$(diff $(WIDE_DIR)/layout/7_final.v $(WIDE_BAD_DIR)/v/7_final.v | grep -c '^>')" = 1
+	for case in def v; do \
+	  if (cd $(WIDE_BAD_DIR)/$$case && sha256sum --strict --quiet -c $(abspath $(WIDE_RELEASED))); then \
+	    echo "unchanged selftest: the comparison passed a changed $$case"; exit 1; \
+	  fi; \
+	done
+	@echo "wide unchanged selftest: a changed DEF and a changed netlist each failed the comparison"
+
 # the four-state reset runs of the bench on the grade's sources, at its period
 .PHONY: fast-reset-sim fast-check
 fast-reset-sim: fast-sources
@@ -644,7 +693,8 @@ fast-check-selftest:
 # derivative with one 256x128 macro per bank pair
 # The revised sources are copied and the derivative's own files in wide/ are laid over the copy: the bank
 # pair with its 256x128 wrapper, the project's model of that macro, and the bench's file list with its own
-# bank-read check in place of the locked one. The bench, model and cases are the revised sources' unchanged.
+# bank-read check in place of the locked one. The score macro check comes from bench/. The bench, model and
+# cases are the revised sources' unchanged.
 .PHONY: wide-sources
 
 WIDE_DIR = $(BUILD)/wide
@@ -660,12 +710,13 @@ wide-sources: $(WIDE_DESIGN)
 
 $(WIDE_DIR)/sources.sha256: $(MECO_DESIGN) FORCE
 	$(call stamp,$(sort $(shell find $(MECO_SOURCES) -type f -not -path '*/__pycache__/*')) \
-	  $(WIDE_FILES) scripts/revised_design.py,)
+	  $(WIDE_FILES) bench/gmm_score_macro_check.sv scripts/revised_design.py,)
 
 $(WIDE_DESIGN): $(WIDE_DIR)/sources.sha256
 	rm -rf $(WIDE_SOURCES) && mkdir -p $(WIDE_SOURCES)
 	cp -r $(MECO_SOURCES)/. $(WIDE_SOURCES)/
 	rm $(WIDE_SOURCES)/tb/gmm_bank_read_check.sv
+	cp bench/gmm_score_macro_check.sv $(WIDE_SOURCES)/tb/
 	cp -r wide/. $(WIDE_SOURCES)/
 	python3 scripts/revised_design.py design.json $(WIDE_SOURCES) --add-file rtl/gmm_sram_256x128.sv \
 	  --macro fakeram_256x128 --out $@
@@ -705,20 +756,12 @@ wide-reset-sim: wide-sources
 	BENCH_ROOT=$(WIDE_SOURCES) tools/bench_poppy.sh
 
 # The same runs on the derivative's final netlist, with the kit's cell models and the macros' models. The
-# pair read check names the RTL's hierarchy and stays out.
+# project's own checks name the RTL's hierarchy and stay out.
 WIDE_NETLIST_SIM = $(WIDE_DIR)/netlist_sim
 .PHONY: wide-netlist-reset-sim
 wide-netlist-reset-sim: wide-sources scan-models
-	test -f $(WIDE_DIR)/layout/7_final.v
-	rm -rf $(WIDE_NETLIST_SIM) && mkdir -p $(WIDE_NETLIST_SIM)/rtl $(WIDE_NETLIST_SIM)/sim $(WIDE_NETLIST_SIM)/tb
-	cp $(WIDE_SOURCES)/rtl/gmm_pkg.sv $(WIDE_NETLIST_SIM)/rtl/
-	cp $(WIDE_DIR)/layout/7_final.v $(WIDE_NETLIST_SIM)/rtl/gmm_slice.sv
-	cp $(addprefix $(WIDE_SOURCES)/sim/,$(addsuffix .sv,$(WIDE_MACROS))) $(WIDE_NETLIST_SIM)/sim/
-	cp $(WIDE_SOURCES)/tb/gmm_slice_tb.sv $(WIDE_SOURCES)/tb/runs.txt $(WIDE_NETLIST_SIM)/tb/
-	ln -s $(abspath $(WIDE_SOURCES)/tests) $(WIDE_NETLIST_SIM)/tests
-	{ echo rtl/gmm_pkg.sv; echo rtl/gmm_slice.sv; for macro in $(WIDE_MACROS); do echo sim/$$macro.sv; done; \
-	  ls $(abspath $(SCAN_CELLS))/*.v; echo tb/gmm_slice_tb.sv; } > $(WIDE_NETLIST_SIM)/tb/gmm_slice_tb.f
-	BENCH_ROOT=$(WIDE_NETLIST_SIM) tools/bench_poppy.sh
+	FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) scripts/netlist_bench.sh $(WIDE_SOURCES) $(WIDE_DIR)/layout/7_final.v \
+	  $(SCAN_CELLS) $(WIDE_NETLIST_SIM) $(WIDE_MACROS)
 
 # a read enable stuck on in a copy of the derivative's sources must fail the read check alone
 wide-read-check-selftest: wide-sources
@@ -728,6 +771,147 @@ wide-read-check-selftest: wide-sources
 wide-check: scan-models
 	python3 scripts/kit_update.py --check $(WIDE_DIR)/layout/7_final.v
 	python3 scripts/check_spares.py $(WIDE_DIR)/layout/7_final.v --models $(SCAN_CELLS)/*.v
+
+# the project's own bench checks
+# bench/ holds the score macro check and the bench's file list with it, which a copy of the revised sources
+# takes into its tb/. The derivative's list in wide/ names the same check.
+FOUR_STATE_BENCH = tools/bench_poppy.sh
+BENCH_CHECKS_DIR = $(BUILD)/bench_checks
+.PHONY: score-check-selftest netlist-reset-sim-selftest
+
+# The enable of score macro g_bank[1] held at 1, in copies of the revised sources and of the derivative's,
+# must pass every run without the score macro check and fail every run with it. The intact copies must pass.
+score-check-selftest: meco-sources wide-sources compact-sources
+	FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) scripts/score_check_selftest.sh revised wide compact
+
+# A copy of a final netlist, the derivative's unless RESET_NETLIST names another level's, loses the reset of
+# the flops behind scr_valid at the gate nearest their inputs. scr_valid is then unknown once the reset
+# ends, so every run must fail on it, while every run passes on the intact netlist.
+RESET_NETLIST ?= $(WIDE_DIR)/layout/7_final.v
+RESET_NETLIST_SOURCES = $(patsubst %/layout/7_final.v,%/src,$(RESET_NETLIST))
+RESET_NETLIST_DIR = $(BENCH_CHECKS_DIR)/netlist_reset
+netlist-reset-sim-selftest: scan-models
+	test -f $(RESET_NETLIST) && test -f $(RESET_NETLIST_SOURCES)/tb/runs.txt
+	rm -rf $(RESET_NETLIST_DIR) && mkdir -p $(RESET_NETLIST_DIR)
+	python3 scripts/reset_break.py $(RESET_NETLIST) $(RESET_NETLIST_DIR)/broken.v \
+	  --models $(SCAN_CELLS)/*.v $(RESET_NETLIST_SOURCES)/sim/fakeram*.sv --flops 'u_score_buffer.out_count[*' \
+	  > $(RESET_NETLIST_DIR)/edits.txt
+	cat $(RESET_NETLIST_DIR)/edits.txt
+	test "$$(diff $(RESET_NETLIST) $(RESET_NETLIST_DIR)/broken.v | grep -c '^>')" = "$$(wc -l < $(RESET_NETLIST_DIR)/edits.txt)"
+	test "$$(diff $(RESET_NETLIST) $(RESET_NETLIST_DIR)/broken.v | grep '^>' | grep -vc "(1'b[01])")" = 0
+	for model in $(RESET_NETLIST_SOURCES)/sim/fakeram*.sv; do \
+	  grep -q "^ *$$(basename $$model .sv) " $(RESET_NETLIST) && basename $$model .sv; \
+	done > $(RESET_NETLIST_DIR)/macros.txt; test -s $(RESET_NETLIST_DIR)/macros.txt
+	FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) scripts/netlist_bench.sh $(RESET_NETLIST_SOURCES) $(RESET_NETLIST) \
+	  $(SCAN_CELLS) $(RESET_NETLIST_DIR)/intact $$(cat $(RESET_NETLIST_DIR)/macros.txt) > $(RESET_NETLIST_DIR)/intact.txt \
+	  || { cat $(RESET_NETLIST_DIR)/intact.txt; echo "netlist reset selftest: the intact netlist failed"; exit 1; }
+	sed 's/^/intact: /' $(RESET_NETLIST_DIR)/intact.txt
+	if FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) scripts/netlist_bench.sh $(RESET_NETLIST_SOURCES) $(RESET_NETLIST_DIR)/broken.v \
+	  $(SCAN_CELLS) $(RESET_NETLIST_DIR)/broken $$(cat $(RESET_NETLIST_DIR)/macros.txt) > $(RESET_NETLIST_DIR)/broken.txt; then \
+	  cat $(RESET_NETLIST_DIR)/broken.txt; echo "netlist reset selftest: the bench passed flops without their reset"; exit 1; \
+	fi
+	sed 's/^/broken: /' $(RESET_NETLIST_DIR)/broken.txt
+	! grep -q 'BENCH PASS' $(RESET_NETLIST_DIR)/broken.txt
+	test "$$(grep -l 'unknown control output.*scr_valid x' $(RESET_NETLIST_DIR)/broken/build/tb/logs/*.log | wc -l)" \
+	  = "$$(wc -l < $(RESET_NETLIST_SOURCES)/tb/runs.txt)"
+	@echo "netlist reset selftest: every run failed on the unknown scr_valid"
+
+# compact derivative in the cost-reduced chip's slice place
+# The sources are the revised sources as make meco-sources builds them, with the project's own bench checks
+# laid into the copy's tb/.
+.PHONY: compact-sources
+
+COMPACT_DIR = $(BUILD)/compact
+COMPACT_SOURCES = $(COMPACT_DIR)/src
+COMPACT_DESIGN = $(COMPACT_DIR)/design.json
+COMPACT_RTL_FILES = $(COMPACT_SOURCES)/rtl/gmm_pkg.sv \
+  $(filter-out $(COMPACT_SOURCES)/rtl/gmm_pkg.sv,$(sort $(wildcard $(COMPACT_SOURCES)/rtl/*.sv)))
+
+compact-sources: $(COMPACT_DESIGN)
+
+$(COMPACT_DIR)/sources.sha256: $(MECO_DESIGN) FORCE
+	$(call stamp,$(sort $(shell find $(MECO_SOURCES) -type f -not -path '*/__pycache__/*' -not -path '*/build/*')) \
+	  $(MECO_DESIGN) $(sort $(shell find bench -type f)),)
+
+$(COMPACT_DESIGN): $(COMPACT_DIR)/sources.sha256
+	rm -rf $(COMPACT_SOURCES) && mkdir -p $(COMPACT_SOURCES)
+	cp -r $(MECO_SOURCES)/. $(COMPACT_SOURCES)/
+	rm -rf $(COMPACT_SOURCES)/build
+	cp -r bench/. $(COMPACT_SOURCES)/tb/
+	sed 's|$(MECO_SOURCES)|$(COMPACT_SOURCES)|g' $(MECO_DESIGN) > $@
+
+# The compact is built by the base's rules in a make of its own, with its folders, the updated kit from
+# synthesis on, release 1.3's power plan with the flops' flavour judged on the updated kit's layer RC, and
+# the compact floorplan rules. compact-NAME makes NAME for it, so compact-synth, compact-place or
+# compact-final. The arrangement compared with the first plan (FLOW_COMPACT_ARRANGEMENT) lays out in a
+# folder of its own.
+COMPACT_KIT_DIR = $(ECO_KIT_DIR)
+COMPACT_LAYOUT_DIR = $(COMPACT_DIR)/layout$(if $(FLOW_COMPACT_ARRANGEMENT),_$(FLOW_COMPACT_ARRANGEMENT))
+compact_vars = SYNTH_DIR=$(COMPACT_DIR)/synth LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) EQUIV_DIR=$(COMPACT_DIR)/equivalence \
+  EARLY_DIR=$(BUILD)/signoff/$(TOP)_compact.early SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml \
+  RTL_FILES="$(COMPACT_RTL_FILES)" SYNTH_WITHDRAWN=$(COMPACT_KIT_DIR)/withdrawn.txt \
+  SYNTH_LAYER_RC=$(COMPACT_KIT_DIR)/setRC.tcl NETLIST=$(COMPACT_DIR)/synth/$(TOP).v FLOW_KIT_DIR=$(COMPACT_KIT_DIR) \
+  SCAN_DIR=$(COMPACT_DIR)/scan_sim FLOW_REFERENCE_ON_WIRES=1 FLOW_CLOCK_PLAN=pipeline FLOW_POWER_PLAN=recovery \
+  FLOW_MARGIN_KIT_DIR=$(COMPACT_KIT_DIR) FLOW_FLOORPLAN=compact FLOORPLAN_BAD_DIR=$(COMPACT_DIR)/check_floorplan \
+  IMPLEMENTATION_BAD_DIR=$(COMPACT_DIR)/check_implementation RULES_BAD_DIR=$(COMPACT_DIR)/rules_selftest
+
+# The sources are made first and the compact's make is started after, so that it finds their files.
+.PHONY: compact-stage
+compact-%: FORCE
+	$(MAKE) compact-sources kit
+	$(MAKE) compact-stage COMPACT_GOAL=$*
+
+compact-stage:
+	$(MAKE) $(COMPACT_GOAL) $(compact_vars)
+
+# The compact's floorplan rules, each seen to fail on broken copies of its placed layout, and the floorplan's
+# own stops: a loader gap too narrow for the south pin row, and one too small for the loader, run from copies
+# of the flow scripts whose pair channels are widened.
+.PHONY: compact-rules-selftest compact-floorplan-stop-selftest
+COMPACT_STOP_BAD_DIR = $(COMPACT_DIR)/floorplan_stop_selftest
+
+compact-rules-selftest: compact-sources
+	$(MAKE) -o $(COMPACT_DIR)/synth/$(TOP).v compact-stage COMPACT_GOAL=place
+	FLOW_FLOORPLAN=compact python3 scripts/compact_checks_selftest.py $(COMPACT_DIR)/rules_selftest \
+	  --def $(COMPACT_DIR)/layout/4_place.def --floorplan $(COMPACT_DIR)/layout/1_floorplan.def --lef $(LAYOUT_LEF)
+
+compact-floorplan-stop-selftest: compact-sources
+	test -f $(COMPACT_DIR)/synth/$(TOP).v
+	rm -rf $(COMPACT_STOP_BAD_DIR) && mkdir -p $(COMPACT_STOP_BAD_DIR)/pins $(COMPACT_STOP_BAD_DIR)/loader
+	for case in pins loader; do cp -r flow $(COMPACT_STOP_BAD_DIR)/$$case/flow || exit 1; done
+	sed -i 's/^  set pair_channel 7.0$$/  set pair_channel 10.0/' $(COMPACT_STOP_BAD_DIR)/pins/flow/settings.tcl
+	sed -i -e 's/^  set pair_channel 7.0$$/  set pair_channel 9.0/' -e 's/^  set loader_strip_height 16.0$$/  set loader_strip_height 12.0/' \
+	  $(COMPACT_STOP_BAD_DIR)/loader/flow/settings.tcl
+	test "$$(diff flow/settings.tcl $(COMPACT_STOP_BAD_DIR)/pins/flow/settings.tcl | grep -c '^>')" = 1
+	test "$$(diff flow/settings.tcl $(COMPACT_STOP_BAD_DIR)/loader/flow/settings.tcl | grep -c '^>')" = 2
+	for case in pins loader; do \
+	  if FLOW_FLOORPLAN=compact NETLIST=$(COMPACT_DIR)/synth/$(TOP).v BUILD_DIR=$(COMPACT_STOP_BAD_DIR)/$$case \
+	    $(LAYOUT_TOOL) -exit $(COMPACT_STOP_BAD_DIR)/$$case/flow/floorplan.tcl > $(COMPACT_STOP_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "$$case: the floorplan went on"; exit 1; \
+	  fi; \
+	  test ! -f $(COMPACT_STOP_BAD_DIR)/$$case/1_floorplan.odb || exit 1; \
+	done
+	grep -o 'floorplan: a loader gap of .* cannot hold the south pin row .*' $(COMPACT_STOP_BAD_DIR)/pins.log
+	grep -o 'floorplan: the loader fills .*' $(COMPACT_STOP_BAD_DIR)/loader.log
+	@echo "floorplan stop selftest: both loader gaps stopped the floorplan"
+
+# the bench on the compact's sources, two-state and four-state, and its four-state runs on the final netlist
+.PHONY: compact-bench compact-reset-sim compact-netlist-reset-sim
+compact-bench: compact-sources
+	cd $(COMPACT_SOURCES) && tb/run_bench.sh
+
+compact-reset-sim: compact-sources
+	BENCH_ROOT=$(COMPACT_SOURCES) tools/bench_poppy.sh
+
+compact-netlist-reset-sim: compact-sources scan-models
+	FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) scripts/netlist_bench.sh $(COMPACT_SOURCES) $(COMPACT_DIR)/layout/7_final.v \
+	  $(SCAN_CELLS) $(COMPACT_DIR)/netlist_sim $(MACROS)
+
+# no withdrawn cell and no spare in use in the compact's final netlist
+.PHONY: compact-check
+compact-check: scan-models
+	python3 scripts/kit_update.py --check $(COMPACT_DIR)/layout/7_final.v
+	python3 scripts/check_spares.py $(COMPACT_DIR)/layout/7_final.v --models $(SCAN_CELLS)/*.v
 
 # scan shift and four-state reset simulation
 # The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
@@ -820,7 +1004,7 @@ reset-sim-selftest:
 # sign-off: the layout from the sources to GDS, the project's own checks, then the sign-off command
 .PHONY: signoff
 
-# All five levels are built to GDS first, the kit-update ECO on the base and the metal-only ECO on the
+# All six levels are built to GDS first, the kit-update ECO on the base and the metal-only ECO on the
 # kit-update ECO, so that the own checks and the views see the final databases. The views are then checked
 # as the chip takes them, and each sign-off runs whole, one after the other.
 signoff: final routed-picture spare-picture
@@ -835,17 +1019,25 @@ signoff: final routed-picture spare-picture
 	$(MAKE) fast-scan-sim
 	$(MAKE) fast-reset-sim fast-check
 	$(MAKE) wide-final
+	$(MAKE) wide-unchanged
 	$(MAKE) wide-picture wide-routed-picture
 	$(MAKE) wide-check-floorplan
 	$(MAKE) wide-check-implementation
 	$(MAKE) wide-scan-sim
-	$(MAKE) wide-bench wide-reset-sim wide-netlist-reset-sim wide-check views
+	$(MAKE) wide-bench wide-reset-sim wide-netlist-reset-sim wide-check
+	$(MAKE) compact-final
+	$(MAKE) compact-picture compact-routed-picture
+	$(MAKE) compact-check-floorplan
+	$(MAKE) compact-check-implementation
+	$(MAKE) compact-scan-sim
+	$(MAKE) compact-bench compact-reset-sim compact-netlist-reset-sim compact-check views
 	$(MAKE) check-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
 	signoff run signoff/$(TOP)_meco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_meco
 	signoff run signoff/$(TOP)_fast.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_fast
 	signoff run signoff/$(TOP)_wide.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_wide
+	signoff run signoff/$(TOP)_compact.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_compact
 
 # the same with the release bars, under which nothing may be open
 .PHONY: release
@@ -915,7 +1107,7 @@ power-split-selftest:
 # Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.
 # A second make builds them and reads the source folder only through content stamps, so nothing
 # upstream of the final layout is remade there.
-.PHONY: views views-frozen views-eco views-meco views-fast views-wide view-files update-views
+.PHONY: views views-frozen views-eco views-meco views-fast views-wide views-compact view-files update-views
 
 ECO_KIT_DIR ?= $(ECO_DIR)/kit
 VIEWS_SOURCE ?= $(BUILD)/layout
@@ -934,7 +1126,8 @@ view_sdc = $(if $(filter func,$(1)),$(VIEW_FUNC_SDC),constraints/$(TOP).$(1).sdc
 view_env = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_RULES=$(VIEWS_RULES)
 
 VIEW_LEVELS = frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco) $(if $(wildcard $(MECO_DIR)/9_meco.odb),meco) \
-  $(if $(wildcard $(FAST_DIR)/layout/7_final.odb),fast) $(if $(wildcard $(WIDE_DIR)/layout/7_final.odb),wide)
+  $(if $(wildcard $(FAST_DIR)/layout/7_final.odb),fast) $(if $(wildcard $(WIDE_DIR)/layout/7_final.odb),wide) \
+  $(if $(wildcard $(COMPACT_DIR)/layout/7_final.odb),compact)
 
 views: $(addprefix views-,$(VIEW_LEVELS))
 
@@ -959,6 +1152,11 @@ views-fast: $(FAST_DIR)/layout/7_final.gds
 views-wide: $(WIDE_DIR)/layout/7_final.gds
 	$(MAKE) view-files VIEWS_SOURCE=$(WIDE_DIR)/layout VIEWS_DIR=$(BUILD)/views/wide \
 	  VIEWS_RULES=$(WIDE_KIT_DIR)/rcx_patterns.rules FLOW_FLOORPLAN=wide
+
+# The compact's layout is made by make compact-final.
+views-compact: $(COMPACT_DIR)/layout/7_final.gds
+	$(MAKE) view-files VIEWS_SOURCE=$(COMPACT_DIR)/layout VIEWS_DIR=$(BUILD)/views/compact \
+	  VIEWS_RULES=$(COMPACT_KIT_DIR)/rcx_patterns.rules FLOW_FLOORPLAN=compact
 
 # one session at a time, since each takes four threads
 .NOTPARALLEL: view-files
@@ -1013,13 +1211,14 @@ update-views: views
 
 VIEW_CHECK_DIR = $(BUILD)/views/checks
 level_stage = $(if $(filter frozen,$(1)),$(BUILD)/layout 7_final,$(if $(filter eco,$(1)),$(ECO_DIR) 8_eco,$(if \
-  $(filter meco,$(1)),$(MECO_DIR) 9_meco,$(if $(filter wide,$(1)),$(WIDE_DIR)/layout 7_final,$(FAST_DIR)/layout 7_final))))
+  $(filter meco,$(1)),$(MECO_DIR) 9_meco,$(if $(filter wide,$(1)),$(WIDE_DIR)/layout 7_final,$(if \
+  $(filter compact,$(1)),$(COMPACT_DIR)/layout 7_final,$(FAST_DIR)/layout 7_final)))))
 level_env = VIEWS_SOURCE=$(word 1,$(call level_stage,$(1))) VIEWS_STAGE=$(word 2,$(call level_stage,$(1))) \
-  $(if $(filter wide,$(1)),FLOW_FLOORPLAN=wide)
+  $(if $(filter wide compact,$(1)),FLOW_FLOORPLAN=$(1))
 level_layer_rc = $(if $(filter frozen,$(1)),$(PLATFORM_DIR)/setRC.tcl,$(ECO_KIT_DIR)/setRC.tcl)
 
 check-views: check-lef check-model check-abutment
-check-views-selftest: check-lef-selftest check-model-selftest check-abutment-selftest
+check-views-selftest: check-lef-selftest check-lef-compact-selftest check-model-selftest check-abutment-selftest
 
 # each session takes four threads
 .NOTPARALLEL: check-views check-views-selftest check-lef check-model check-abutment
@@ -1032,7 +1231,23 @@ check-abutment: $(addprefix check-abutment-,$(VIEW_LEVELS))
 LEF_REFERENCE = views/release-1.0.lef.txt
 
 check-lef-%: FORCE
-	python3 scripts/lef_reference.py $(BUILD)/views/$*/$(TOP).lef --compare $(LEF_REFERENCE)
+	python3 scripts/lef_reference.py $(BUILD)/views/$*/$(TOP).lef --compare $(LEF_REFERENCE) \
+	  $(if $(filter compact,$*),--rules compact --floorplan $(COMPACT_DIR)/layout/7_final.def)
+
+# The compact's rules: each broken copy of its LEF must fail by the rule that it breaks.
+COMPACT_LEF_BAD_DIR = $(VIEW_CHECK_DIR)/lef_compact
+.PHONY: check-lef-compact-selftest
+check-lef-compact-selftest: FORCE
+	python3 scripts/break_lef.py $(BUILD)/views/compact/$(TOP).lef $(COMPACT_LEF_BAD_DIR)
+	for case in $$(cat $(COMPACT_LEF_BAD_DIR)/cases.txt); do \
+	  if python3 scripts/lef_reference.py $(COMPACT_LEF_BAD_DIR)/$$case.lef --compare $(LEF_REFERENCE) --rules compact \
+	    --floorplan $(COMPACT_DIR)/layout/7_final.def > $(COMPACT_LEF_BAD_DIR)/$$case.txt; then \
+	    cat $(COMPACT_LEF_BAD_DIR)/$$case.txt; echo "$$case: the compact rules passed a broken LEF"; exit 1; \
+	  fi; \
+	  grep '^differs' $(COMPACT_LEF_BAD_DIR)/$$case.txt | sed "s/^/$$case: /"; \
+	  grep -q "$$(cat $(COMPACT_LEF_BAD_DIR)/$$case.expect)" $(COMPACT_LEF_BAD_DIR)/$$case.txt || exit 1; \
+	done
+	@echo "compact lef selftest: every broken copy failed by its own rule"
 
 # One pin shape moved by 0.048 um must fail, and an obstruction changed alone must pass.
 check-lef-selftest: FORCE

@@ -236,11 +236,24 @@ proc place_units {unit_lx} {
   }
 }
 
+# outer units flush with the core's sides, inner units flush with a loader gap at the centre, and the
+# fences centred between them
+proc units_around_gap {gap} {
+  set unit_lx [list $::core_lx \
+    [expr {$::centre_x - $gap / 2 - $::unit_width}] \
+    [expr {$::centre_x + $gap / 2}] \
+    [expr {$::core_ux - $::unit_width}]]
+  set fence_centre [list \
+    [expr {($::core_lx + $::unit_width + [lindex $unit_lx 1]) / 2}] \
+    [expr {([lindex $unit_lx 2] + $::unit_width + [lindex $unit_lx 3]) / 2}]]
+  return [list $unit_lx $fence_centre]
+}
+
 if {$floorplan_plan eq "wide"} {
   source [file dirname [info script]]/floorplan_wide.tcl
+} elseif {$floorplan_plan eq "compact"} {
+  source [file dirname [info script]]/floorplan_compact.tcl
 } else {
-  # outer units flush with the core's sides, inner units flush with the loader gap,
-  # and the fences centred in what is left between them
   set centre_x [expr {$core_lx + $core_width / 2}]
   set spare [expr {$core_width - 4 * $unit_width - 2 * $fence_gap}]
   if {$spare < 2 * $macro_halo} {
@@ -250,13 +263,7 @@ if {$floorplan_plan eq "wide"} {
     puts [format "floorplan: the loader needs a gap of %.1f um, %.1f um are free" $loader_gap $spare]
     set loader_gap $spare
   }
-  set unit_lx [list $core_lx \
-    [expr {$centre_x - $loader_gap / 2 - $unit_width}] \
-    [expr {$centre_x + $loader_gap / 2}] \
-    [expr {$core_ux - $unit_width}]]
-  set fence_centre [list \
-    [expr {($core_lx + $unit_width + [lindex $unit_lx 1]) / 2}] \
-    [expr {([lindex $unit_lx 2] + $unit_width + [lindex $unit_lx 3]) / 2}]]
+  lassign [units_around_gap $loader_gap] unit_lx fence_centre
   puts [format "floorplan: loader gap %.2f um, fence gaps %.2f um, units %.2f um" \
     $loader_gap [expr {([lindex $unit_lx 1] - $core_lx - $unit_width)}] $unit_width]
 
@@ -341,9 +348,16 @@ foreach bterm [$block getBTerms] {
 }
 
 # bank data strip, held to low density (the derivative's units stand higher than the strip would)
-if {$floorplan_plan ne "wide"} {
+if {$floorplan_plan eq "released"} {
   create_blockage -region [list $core_lx $bank_row_top $core_ux [expr {$bank_row_top + $strip_height}]] \
     -max_density $strip_density
+} elseif {$floorplan_plan eq "compact"} {
+  foreach {from to} [list $core_lx [expr {$centre_x - $loader_gap / 2}] [expr {$centre_x + $loader_gap / 2}] $core_ux] {
+    create_blockage -region [list $from $bank_row_top $to [expr {$bank_row_top + $strip_height}]] \
+      -max_density $strip_density
+  }
+  create_blockage -region [list [expr {$centre_x - $loader_gap / 2}] $core_ly [expr {$centre_x + $loader_gap / 2}] \
+    $loader_top] -max_density $loader_region_density
 }
 
 # pass-through fences between the bank-pair units

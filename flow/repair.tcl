@@ -13,6 +13,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_dont_use $hold_cells
 repair_on_extracted_wires $routed_hold_margin $rc_rules
 set_dont_use $hold_cells
+
+# Both modes hold scan_en constant, so no repair sees the slews of its tree, which sign-off judges. Where a
+# plan sets a limit of its own, the tree is freed for one more repair of limits alone, under that limit.
+if {$routed_max_transition ne ""} {
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+    set_max_transition $routed_max_transition [current_design]
+  }
+  repair_limits_on_extracted_wires $rc_rules
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+  set_mode func
+}
 check_placement
 set violations [count_router_violations $build_dir/6_repair.drc.rpt]
 set antennas [check_antennas -report_file $build_dir/6_repair.antenna.rpt]

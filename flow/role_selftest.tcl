@@ -19,7 +19,7 @@ set found [llength [south_macros]]
 if {$found != 0} {
   error "role selftest: $found south-edge macros found after lifting [llength $lifted]"
 }
-if {$floorplan_plan eq "released"} {
+if {$floorplan_plan ne "wide"} {
   if {![catch {m6_band_top} message]} {
     error "role selftest: the band top was found without a bank row"
   }

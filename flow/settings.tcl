@@ -50,13 +50,14 @@ if {$power_plan eq "recovery"} {
 
 # floorplan plan
 # The derivative (FLOW_FLOORPLAN=wide) has one 256x128 macro per bank pair, two bank units on the south
-# edge and the pass-through band kept apart from the macros' height. Without the setting the released
-# floorplan stands.
+# edge and the pass-through band kept apart from the macros' height. The compact derivative
+# (FLOW_FLOORPLAN=compact) takes the released arrangement into a smaller outline. Without the setting the
+# released floorplan stands.
 set floorplan_plan released
 if {[info exists ::env(FLOW_FLOORPLAN)] && $::env(FLOW_FLOORPLAN) ne ""} {
   set floorplan_plan $::env(FLOW_FLOORPLAN)
 }
-if {[lsearch -exact {released wide} $floorplan_plan] < 0} {
+if {[lsearch -exact {released wide compact} $floorplan_plan] < 0} {
   error "settings: unknown floorplan plan $floorplan_plan"
 }
 
@@ -118,6 +119,10 @@ proc write_stage {name} {
 # flops stay scan flops of the LVT flavour through every repair
 set dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDFH*_R SDFH*_SL DHL* DLL* ICG*} $withdrawn_cells]
 
+# the kit's slew limits stand, and the scan enable's tree goes unrepaired, unless a plan sets a limit of its
+# own for the repair on extracted wires
+set routed_max_transition {}
+
 # floorplan
 set site asap7sc7p5t
 set utilization 0.52
@@ -173,6 +178,42 @@ if {$floorplan_plan eq "wide"} {
   }
   if {[lsearch -exact {centre ends} $wide_arrangement] < 0} {
     error "settings: unknown arrangement $wide_arrangement"
+  }
+}
+
+# The compact derivative fills 65% of its core at the start. Pair channels of 7 um leave the loader a gap
+# of about 51 um, and the loader's region is that gap with the strip above it. The placer's target and the
+# density budget by region are derived in the floorplan document. The first arrangement is the plan's;
+# FLOW_COMPACT_ARRANGEMENT=thin halves the strip beside the loader's region, which gives the upper region
+# more rows, and north puts the frame macro flush with the north edge.
+if {$floorplan_plan eq "compact"} {
+  set utilization 0.65
+  set pair_channel 7.0
+  set compact_arrangement first
+  if {[info exists ::env(FLOW_COMPACT_ARRANGEMENT)] && $::env(FLOW_COMPACT_ARRANGEMENT) ne ""} {
+    set compact_arrangement $::env(FLOW_COMPACT_ARRANGEMENT)
+  }
+  if {[lsearch -exact {first thin north} $compact_arrangement] < 0} {
+    error "settings: unknown arrangement $compact_arrangement"
+  }
+  # The loader's region reaches 4 um above the strip, up to the frame macro's halo: over the strip alone
+  # the loader filled 65.6% of its free rows at placement.
+  set loader_strip_height 16.0
+  # held under its limit at global placement, so that the tree and repair keep it there
+  set loader_region_density 80
+  if {$compact_arrangement eq "thin"} {
+    set strip_height 6.0
+  }
+  # The scan enable's tree is repaired on extracted wires as well, under 300 ps at SS: on the first
+  # layout sign-off read 334 ps at the loads of one rebuffered scan-enable net, which the flow never timed.
+  set routed_max_transition 300
+  # most placed density of each region, cells over free rows
+  set density_budget {
+    bank_row 0.60
+    loader_region 0.65
+    strip 0.30
+    upper_west 0.75
+    upper_east 0.75
   }
 }
 
@@ -233,6 +274,9 @@ set mesh_pitch 21.6
 
 # placement
 set place_density 0.60
+if {$floorplan_plan eq "compact"} {
+  set place_density 0.72
+}
 # RVT flops keep this setup slack on the placement under the updated kit's layer RC, which read 15 ps better
 # than the routed layout in release 1.1, and none is tried whose slack lies under the margin and the cost
 set flavour_margin 45

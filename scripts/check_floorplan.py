@@ -16,6 +16,9 @@ SETTINGS = [
     "floorplan_plan", "bank_count",
 ]
 WIDE_SETTINGS = ["band_height", "wide_arrangement", "pin_layer_vertical"]
+COMPACT_SETTINGS = ["compact_arrangement", "loader_strip_height", "density_budget", "place_density",
+                    "pin_layer_vertical"]
+REGIONS = ["bank_row", "loader_region", "strip", "upper_west", "upper_east"]
 
 PIN_SIDES = [
     ("north", ["frm_*", "req_*", "scr_*", "scan_*", "core_clk", "core_rst_n"]),
@@ -212,6 +215,9 @@ def main():
     wide = settings["floorplan_plan"][0] == "wide"
     if wide:
         settings.update(read_settings(args.settings, WIDE_SETTINGS))
+    compact = settings["floorplan_plan"][0] == "compact"
+    if compact:
+        settings.update(read_settings(args.settings, COMPACT_SETTINGS))
     number = lambda name: float(settings[name][0])
     masters = read_lefs(args.lef)
     placed = read_def(args.placed, ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"))
@@ -242,8 +248,10 @@ def main():
     floor_cells = cell_area(floorplan, masters, lambda n, m: is_standard(m))
     macro_area = cell_area(floorplan, masters, lambda n, m: m["class"] == "BLOCK")
     start = (floor_cells + macro_area) / core_area
-    result.check("utilization.floorplan", abs(start - 0.52) <= 0.01 and number("utilization") == 0.52,
-                 f"scan cells {floor_cells:.0f} um2 and macros {macro_area:.0f} um2 fill {100 * start:.1f}% of the core (52%)")
+    target = 0.65 if compact else 0.52
+    result.check("utilization.floorplan", abs(start - target) <= 0.01 and number("utilization") == target,
+                 f"scan cells {floor_cells:.0f} um2 and macros {macro_area:.0f} um2 fill {100 * start:.1f}% of the core "
+                 f"({100 * target:.0f}%)")
     placed_cells = cell_area(placed, masters, lambda n, m: is_standard(m))
     print(f"INFO utilization.placed: {100 * (placed_cells + macro_area) / core_area:.1f}% "
           f"({placed_cells:.0f} um2 of cells after placement)")
@@ -341,9 +349,12 @@ def main():
             result.check("macros.score", east_enough and north, "score macros at the north, east of the frame macro")
         else:
             result.check("macros.score", False, "no frame macro to place the score macros against")
-    if wide:
+    if wide or compact:
         snap = track_pitch(args.lef, settings["pin_layer_vertical"][0]) / 2
-        check_loader_gap(placed, boxes, banks, core, halo, snap, settings["wide_arrangement"][0], result)
+        check_loader_gap(placed, boxes, banks, core, halo, snap,
+                         settings["wide_arrangement"][0] if wide else "", result)
+    if compact and len(banks) == bank_count and len(frames) == 1:
+        check_regions(placed, masters, boxes, banks, frame, core, halo, settings, result)
 
     # keep-outs
     crowded = []
@@ -360,6 +371,8 @@ def main():
                  else f"{len(crowded)} cells in a macro halo, such as {crowded[0]}")
     if wide:
         print("INFO keepout.strip: not applicable, the derivative's floorplan has no bank data strip")
+    elif compact:
+        print("INFO keepout.strip: the strip beside the loader's region is held by its line of the density budget")
     else:
         check_strip(placed, masters, core, bank_top + halo, number("strip_height"),
                     placed_cells / (core_area - macro_area), result)
@@ -463,6 +476,72 @@ def check_strip(design, masters, core, bottom, height, overall, result):
     strip_density = strip_cells / strip_free
     result.check("keepout.strip", strip_density <= overall,
                  f"bank data strip at {100 * strip_density:.1f}% density, the core's free area at {100 * overall:.1f}%")
+
+
+def check_regions(design, masters, boxes, banks, frame, core, halo, settings, result):
+    """Placed density of each region of the compact floorplan against its budget, and the loader's region."""
+    budget = dict(zip(settings["density_budget"][0::2], map(float, settings["density_budget"][1::2])))
+    if sorted(budget) != sorted(REGIONS):
+        result.check("density.regions", False, f"the budget names {', '.join(sorted(budget))}, not "
+                     f"{', '.join(REGIONS)}")
+        return
+    found = loader_gap(design, boxes, banks)
+    if found is None or found[0] is None or found[1] is None:
+        result.check("density.regions", False, "no loader gap between the inner units")
+        return
+    gap_west, gap_east = found[0], found[1]
+    row_top = max(boxes[n][3] for n in banks) + halo
+    loader_top = row_top + float(settings["loader_strip_height"][0])
+    strip_top = row_top + float(settings["strip_height"][0])
+    frame_centre = (frame[0] + frame[2]) / 2
+
+    def region(x, y):
+        if gap_west <= x < gap_east and y < loader_top:
+            return "loader_region"
+        if y < row_top:
+            return "bank_row"
+        if y < strip_top:
+            return "strip"
+        return "upper_west" if x < frame_centre else "upper_east"
+
+    # free rows on a grid of half a micron, less the macros and their halos
+    step = 0.5
+    free = dict.fromkeys(REGIONS, 0.0)
+    keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+    columns = int((core[2] - core[0]) / step)
+    rows = int((core[3] - core[1]) / step)
+    for column in range(columns):
+        x = core[0] + (column + 0.5) * step
+        blocked = [k for k in keepouts if k[0] <= x < k[2]]
+        for row in range(rows):
+            y = core[1] + (row + 0.5) * step
+            if not any(k[1] <= y < k[3] for k in blocked):
+                free[region(x, y)] += step * step
+    cells = dict.fromkeys(REGIONS, 0.0)
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if is_standard(master) and component["x"] is not None:
+            cell = box_of(component, masters)
+            cells[region((cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)] += (cell[2] - cell[0]) * (cell[3] - cell[1])
+    lines = []
+    over = []
+    for name in REGIONS:
+        density = cells[name] / free[name] if free[name] else float("inf")
+        lines.append(f"{name} {cells[name]:.0f} of {free[name]:.0f} um2, {100 * density:.1f}% "
+                     f"(at most {100 * budget[name]:.0f}%)")
+        if density > budget[name]:
+            over.append(name)
+    for line in lines:
+        print(f"INFO density.{line}")
+    target = float(settings["place_density"][0])
+    if target < max(budget[name] for name in REGIONS if name != "strip") - 0.05:
+        over.append(f"placer target {target:.2f}")
+    result.check("density.regions", not over, "every region within its budget, placer target "
+                 f"{target:.2f}" if not over else f"over budget: {', '.join(over)}")
+    loader = cells["loader_region"] / free["loader_region"] if free["loader_region"] else float("inf")
+    result.check("macros.loader_region", gap_east - gap_west >= 0 and loader <= budget["loader_region"],
+                 f"loader region {gap_west:.2f} to {gap_east:.2f} um and up to {loader_top:.2f} um, "
+                 f"{100 * loader:.1f}% placed")
 
 
 def loader_gap(design, boxes, banks):

@@ -146,6 +146,8 @@ def layout_plan(path):
     plan = read_settings(path, names)
     if plan["floorplan_plan"][0] == "wide":
         plan.update(read_settings(path, ["wide_arrangement"]))
+    if plan["floorplan_plan"][0] == "compact":
+        plan.update(read_settings(path, ["loader_strip_height"]))
     return plan
 
 
@@ -162,6 +164,10 @@ def gap_region(design, banks, plan):
     """The loader's region: between the inner units, or under the south pins when the units stand at the ends."""
     inner = len(banks) // 2
     bottom, top = min(bank[1] for bank in banks), max(bank[3] for bank in banks)
+    # the compact's loader region takes the rows above the gap as well
+    if plan["floorplan_plan"][0] == "compact":
+        top += float(plan["macro_halo"][0]) + float(plan["loader_strip_height"][0])
+        return (banks[inner - 1][2], bottom, banks[inner][0], top), " and the rows above it"
     if plan.get("wide_arrangement", [""])[0] != "ends":
         return (banks[inner - 1][2], bottom, banks[inner][0], top), ""
     south = dict(PIN_SIDES)["south"]
@@ -185,6 +191,14 @@ def check_loader_gap(design, masters, plan):
         report("loader_gap", False, where)
         return
     gap_area = (gap[2] - gap[0]) * (gap[3] - gap[1])
+    # the compact's region is judged on its free rows, without the macros' halos
+    if plan["floorplan_plan"][0] == "compact":
+        halo = float(plan["macro_halo"][0])
+        for component in design["components"].values():
+            if masters[component["master"]]["class"] == "BLOCK" and component["x"] is not None:
+                x0, y0, x1, y1 = box(component, masters)
+                gap_area -= (max(0.0, min(x1 + halo, gap[2]) - max(x0 - halo, gap[0]))
+                             * max(0.0, min(y1 + halo, gap[3]) - max(y0 - halo, gap[1])))
     loader = 0.0
     cells = 0.0
     for name, component in design["components"].items():

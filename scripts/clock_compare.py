@@ -9,6 +9,8 @@ import statistics
 import sys
 from pathlib import Path
 
+from hold_classes import Netlist, base_cell
+
 UNITS = [
     ("column {}", r"^u_lane_array\.g_column\[(\d+)\]\."),
     ("lane array", r"^u_lane_array\."),
@@ -153,15 +155,197 @@ def table(title, header, rows):
                                for index, (cell, width) in enumerate(zip(row, widths))))
 
 
+def census_of(netlist, merge_columns=False):
+    """Tree cells, hold buffers and clock gates of a routed netlist by the unit that they serve."""
+    instances, loads, drivers = netlist.instances, netlist.loads, netlist.drivers
+
+    def unit(name):
+        label = "output port" if name == "PORT" else unit_of(name)
+        return re.sub(r"^(column|merger) \d+$", r"\1s", label) if merge_columns else label
+
+    def is_gate(name):
+        return base_cell(instances[name][0]).startswith("ICG")
+
+    def output_of(name):
+        net = instances[name][1].get("GCLK" if is_gate(name) else "Y")
+        if not net:
+            sys.exit(f"error: {name} has no clock output")
+        return net
+
+    # tree walked down from the clock ports
+    # Each tree cell and clock gate gets its clock, its gate (or none) and its level below that gate or port.
+    place = {}
+    roots = sorted(driver[1] for driver in drivers.values() if driver[0] == "PORT"
+                   and any(netlist.is_tree(load) or pin.upper() == "CLK" for load, pin in loads.get(driver[1], [])))
+    stack = [(port, port, None, 0) for port in roots]
+    while stack:
+        net, clock, gate, level = stack.pop()
+        for load, pin in loads.get(net, []):
+            if load in place:
+                sys.exit(f"error: {load} is reached twice from the clock ports")
+            if netlist.is_tree(load):
+                place[load] = (clock, gate, level + 1)
+                stack.append((output_of(load), clock, gate, level + 1))
+            elif is_gate(load) and pin == "CLK":
+                place[load] = (clock, gate, level)
+                stack.append((output_of(load), clock, load, 0))
+    tree = [name for name in instances if netlist.is_tree(name)]
+    for name in tree:
+        if name not in place:
+            sys.exit(f"error: tree cell {name} is not reached from a clock port")
+
+    # clock pins in the cone of every tree cell and gate, through further tree cells and gates
+    cone = {}
+
+    def sinks_under(name):
+        if name in cone:
+            return cone[name]
+        found = collections.Counter()
+        for load, pin in loads.get(output_of(name), []):
+            if netlist.is_tree(load) or (is_gate(load) and pin == "CLK"):
+                found.update(sinks_under(load))
+            else:
+                found[unit(load)] += 1
+        cone[name] = found
+        return found
+
+    def majority(found):
+        if not found:
+            return None
+        label, count = found.most_common(1)[0]
+        return label if 2 * count > sum(found.values()) else "shared"
+
+    def is_leaf(name):
+        return any(not netlist.is_tree(load) and not (is_gate(load) and pin == "CLK")
+                   for load, pin in loads.get(output_of(name), []))
+
+    counts = collections.defaultdict(collections.Counter)
+    for name in tree:
+        clock, gate, level = place[name]
+        label = majority(sinks_under(name))
+        if label is None:
+            sys.exit(f"error: tree cell {name} reaches no clock pin")
+        if label == "shared" and gate is None:
+            label = f"trunk ({clock})"
+        counts[label]["tree"] += 1
+        counts[label]["under" if gate else "above"] += 1
+        counts[label]["leaf"] += is_leaf(name)
+
+    # clock pins by unit, and each gate's branch
+    gates = {}
+    for name in instances:
+        if name in place and is_gate(name):
+            gates[name] = {"unit": unit(name), "above": place[name][2], "sinks": 0, "tree": 0, "leaf": 0, "levels": []}
+    for name, (cell, pins) in instances.items():
+        if netlist.is_tree(name) or name in gates:
+            continue
+        for pin, net in pins.items():
+            driver = drivers.get(net, (None, None))[0]
+            if driver is None or driver == "PORT" or not (netlist.is_tree(driver) or driver in gates):
+                continue
+            counts[unit(name)]["sinks"] += 1
+            gate, level = (driver, 0) if driver in gates else place[driver][1:]
+            if gate:
+                gates[gate]["sinks"] += 1
+                gates[gate]["levels"].append(level)
+    for name in tree:
+        gate = place[name][1]
+        if gate:
+            gates[gate]["tree"] += 1
+            gates[gate]["leaf"] += is_leaf(name)
+
+    # hold buffers by the unit of the ends they serve
+    for name in instances:
+        if netlist.is_hold(name):
+            label = majority(collections.Counter(unit(load) for load, _ in netlist.end_pins(name)))
+            counts[label or "no end"]["hold"] += 1
+
+    held = sum(1 for name in instances if netlist.is_hold(name))
+    if sum(entry["tree"] for entry in counts.values()) != len(tree) or \
+            sum(entry["hold"] for entry in counts.values()) != held:
+        sys.exit("error: the census lost tree cells or hold buffers")
+    return counts, gates
+
+
+def read_netlists(items, models):
+    netlists = []
+    for item in items:
+        label, _, path = item.partition("=")
+        if not path or not Path(path).exists():
+            sys.exit(f"error: no netlist at {path or item}")
+        netlists.append((label, Netlist(path, models, strict=True)))
+    return netlists
+
+
+def print_census(items, merge_columns=False):
+    labels = [label for label, _ in items]
+    censuses = [census_of(netlist, merge_columns) for _, netlist in items]
+    parts = ("sinks", "tree", "leaf", "above", "under", "hold")
+    order = lambda name: (name.startswith(("trunk", "shared", "no end")), name)
+    units = sorted({name for counts, _ in censuses for name in counts}, key=order)
+
+    rows = []
+    for name in units:
+        rows.append([name] + [counts[name][part] for counts, _ in censuses for part in parts])
+    rows.append(["all"] + [sum(entry[part] for entry in counts.values()) for counts, _ in censuses for part in parts])
+    table("clock pins, tree cells (leaf, above and under clock gates) and hold buffers by unit",
+          ["unit"] + [f"{label} {part}" for label in labels for part in parts], rows)
+
+    first = censuses[0][0]
+    for label, (counts, _) in zip(labels[1:], censuses[1:]):
+        rows = []
+        for name in units:
+            change = [counts[name][part] - first[name][part] for part in ("tree", "leaf", "above", "under", "hold")]
+            if any(change):
+                rows.append([name] + [f"{value:+d}" for value in change])
+        rows.sort(key=lambda row: -abs(int(row[1])))
+        total = [sum(counts[name][part] - first[name][part] for name in units)
+                 for part in ("tree", "leaf", "above", "under", "hold")]
+        rows.append(["all"] + [f"{value:+d}" for value in total])
+        table(f"tree cells and hold buffers, {label} less {labels[0]}, by unit",
+              ["unit", "tree", "leaf", "above", "under", "hold"], rows)
+
+    # gated branches by unit
+    rows = []
+    for name in sorted({entry["unit"] for _, gates in censuses for entry in gates.values()}, key=order):
+        row = [name]
+        for _, gates in censuses:
+            members = [entry for entry in gates.values() if entry["unit"] == name]
+            sinks = sum(entry["sinks"] for entry in members)
+            leaves = sum(entry["leaf"] for entry in members)
+            levels = [level for entry in members for level in entry["levels"]]
+            row += [len(members), sinks, sum(entry["tree"] for entry in members), leaves,
+                    f"{sinks / leaves:.1f}" if leaves else "-",
+                    f"{statistics.fmean(levels):.2f}" if levels else "-", max(levels, default=0),
+                    f"{statistics.fmean(entry['above'] for entry in members):.1f}"]
+        rows.append(row)
+    table("clock gates by unit: gates, clock pins and tree cells under them, leaf buffers, pins per leaf, "
+          "levels under the gate (mean, most) and tree cells above it (mean)",
+          ["unit"] + [f"{label} {part}" for label in labels
+                      for part in ("gates", "sinks", "tree", "leaf", "per leaf", "levels", "most", "above")], rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layouts", nargs="+", metavar="LABEL=PREFIX",
+    parser.add_argument("layouts", nargs="*", metavar="LABEL=PREFIX",
                         help="a label and the path of a dump without .arrivals.tsv, such as r10=build/layout/7_final")
     parser.add_argument("--corner", choices=["slow", "fast"], default="slow")
     parser.add_argument("--pairs", type=int, default=25, help="launch and capture groups listed")
     parser.add_argument("--gates", type=int, default=15, help="capture clock gates listed")
     parser.add_argument("--merge-columns", action="store_true", help="take lane columns and mergers together")
+    parser.add_argument("--netlists", nargs="+", metavar="LABEL=PATH",
+                        help="routed netlists of the same layouts, for a census of tree cells and hold buffers by unit")
+    parser.add_argument("--models", nargs="+", help="the kit's Verilog models, which give the cells' output pins")
     args = parser.parse_args()
+    if args.netlists:
+        if not args.models:
+            sys.exit("error: --netlists needs --models")
+        if not 2 <= len(args.netlists) <= 3:
+            sys.exit("error: give two or three netlists")
+        netlists = read_netlists(args.netlists, args.models)
+        if not args.layouts:
+            print_census(netlists, args.merge_columns)
+            return
     if not 2 <= len(args.layouts) <= 3:
         sys.exit("error: give two or three layouts")
 
@@ -275,6 +459,9 @@ def main():
         rows.append(row)
     table("hold-buffered register ends by capture less launch at FF, ps",
           ["skew"] + [f"{label} {part}" for label in labels for part in ("ends", "buffers")], rows)
+
+    if args.netlists:
+        print_census(netlists, args.merge_columns)
 
 
 if __name__ == "__main__":

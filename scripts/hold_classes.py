@@ -41,7 +41,7 @@ def read_directions(models):
     return outputs
 
 
-def read_netlist(path):
+def read_netlist(path, unread=None):
     """Instances with their cell and pin connections, and the top's ports by direction."""
     text = Path(path).read_text()
     instances = {}
@@ -49,6 +49,8 @@ def read_netlist(path):
     body = text.split(";")
     for statement in body:
         statement = " ".join(statement.split())
+        if unread is not None and not readable(statement):
+            unread.append(statement)
         head = re.match(r"(input|output)\s+(\[\d+:\d+\]\s+)?(\S+)$", statement)
         if head:
             name = head.group(3)
@@ -75,8 +77,76 @@ def read_netlist(path):
     return instances, ports
 
 
+def readable(statement):
+    words = statement.split()
+    if not words or words[0] in ("module", "endmodule", "wire", "input", "output"):
+        return True
+    match = INSTANCE.match(statement)
+    return bool(match) and match.group(1) != "assign" and statement.endswith(")") \
+        and statement.count("(") == statement.count(")")
+
+
 def base_cell(cell):
     return re.sub(r"_ASAP7_75t_\w+$", "", cell)
+
+
+class Netlist:
+    """A routed netlist with the driver and the loads of every net."""
+
+    def __init__(self, path, models, strict=False):
+        outputs = read_directions(models)
+        unread = [] if strict else None
+        self.instances, self.ports = read_netlist(path, unread)
+        if unread:
+            sys.exit(f"error: {path}: unreadable statement ({len(unread)} in all): {unread[0][:120]}")
+        if not self.instances:
+            sys.exit(f"error: no instances read from {path}")
+
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        for name, (cell, pins) in self.instances.items():
+            base = base_cell(cell)
+            if base not in outputs and not cell.startswith("fakeram"):
+                sys.exit(f"error: no model gives the pins of {cell}")
+            for pin, net in pins.items():
+                if not net:
+                    continue
+                is_output = pin.startswith("rd_out") if cell.startswith("fakeram") else pin in outputs[base]
+                if is_output:
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port in self.ports["input"]:
+            self.drivers[port] = ("PORT", port)
+
+    def is_buffer(self, name):
+        return name != "PORT" and base_cell(self.instances[name][0]).startswith(("BUF", "HB"))
+
+    def is_hold(self, name):
+        return name.startswith("hold") and self.is_buffer(name)
+
+    @staticmethod
+    def is_tree(name):
+        return name.startswith(("clkbuf", "clkload", "sram_clock"))
+
+    # the end pins that a buffer's output reaches through further buffers
+    def end_pins(self, name):
+        found = []
+        stack = [self.instances[name][1]["Y"]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in self.loads.get(net, []):
+                if self.is_buffer(load):
+                    stack.append(self.instances[load][1]["Y"])
+                else:
+                    found.append((load, pin))
+            if net in self.ports["output"]:
+                found.append(("PORT", net))
+        return found
 
 
 def main():
@@ -86,36 +156,10 @@ def main():
     parser.add_argument("--out", help="write the table here as well")
     args = parser.parse_args()
 
-    outputs = read_directions(args.models)
-    instances, ports = read_netlist(args.netlist)
-    if not instances:
-        sys.exit(f"error: no instances read from {args.netlist}")
-
-    drivers = {}
-    loads = collections.defaultdict(list)
-    for name, (cell, pins) in instances.items():
-        base = base_cell(cell)
-        if base not in outputs and not cell.startswith("fakeram"):
-            sys.exit(f"error: no model gives the pins of {cell}")
-        for pin, net in pins.items():
-            if not net:
-                continue
-            is_output = pin.startswith("rd_out") if cell.startswith("fakeram") else pin in outputs[base]
-            if is_output:
-                drivers[net] = (name, pin)
-            else:
-                loads[net].append((name, pin))
-    for port in ports["input"]:
-        drivers[port] = ("PORT", port)
-
-    def is_buffer(name):
-        return name != "PORT" and base_cell(instances[name][0]).startswith(("BUF", "HB"))
-
-    def is_hold(name):
-        return name.startswith("hold") and is_buffer(name)
-
-    def is_tree(name):
-        return name.startswith(("clkbuf", "clkload", "sram_clock"))
+    netlist = Netlist(args.netlist, args.models)
+    instances, ports = netlist.instances, netlist.ports
+    drivers, loads = netlist.drivers, netlist.loads
+    is_buffer, is_hold, is_tree = netlist.is_buffer, netlist.is_hold, netlist.is_tree
 
     # the clock root of a register: the clock port or the clock gate behind the tree's buffers
     def clock_root(name):
@@ -147,24 +191,7 @@ def main():
             name = "PORT:" + pin if source == "PORT" else source
         return None
 
-    # the end pins that a buffer's output reaches through further buffers
-    def end_pins(name):
-        found = []
-        stack = [instances[name][1]["Y"]]
-        seen = set()
-        while stack:
-            net = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            for load, pin in loads.get(net, []):
-                if is_buffer(load):
-                    stack.append(instances[load][1]["Y"])
-                else:
-                    found.append((load, pin))
-            if net in ports["output"]:
-                found.append(("PORT", net))
-        return found
+    end_pins = netlist.end_pins
 
     def source_of(name):
         net = instances[name][1]["A"]

@@ -27,3 +27,4 @@ sim/fakeram_256x128.sv
 sim/fakeram_256x64.sv
 tb/gmm_slice_tb.sv
 tb/gmm_pair_read_check.sv
+tb/gmm_score_macro_check.sv
