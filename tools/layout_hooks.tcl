@@ -3,10 +3,13 @@
 
 # Clock trees with a slew aim and a skew limit. The pipeline plan builds them without regard to the data
 # paths and then evens them out by skew alone.
-proc build_clock_trees {buffers root_buffer max_slew max_skew plan} {
+proc build_clock_trees {buffers root_buffer max_slew max_skew plan {leaf_sinks {}}} {
   set options {}
   if {$plan eq "pipeline"} {
     lappend options -no_timing
+  }
+  if {$leaf_sinks ne ""} {
+    lappend options -sink_clustering_size $leaf_sinks
   }
   clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer \
     -max_slew $max_slew -max_skew $max_skew -apply_ndr none {*}$options
