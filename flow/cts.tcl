@@ -56,7 +56,7 @@ puts "cts: [llength $lockups] lockup latches taken off the tree"
 # A tree planned for the pipeline is built without the data paths. The timing-driven builder parks whole
 # gated branches up to 60 ps apart by the timer, which reads 14 ps to the builder, and hold repair pays for
 # it on every short transfer between them.
-build_clock_trees $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew $clock_plan
+build_clock_trees $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew $clock_plan $clock_leaf_sinks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

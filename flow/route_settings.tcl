@@ -130,6 +130,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 75
 set clock_max_skew 20
+# the tree builder's own bound on the registers that one leaf drives, unless a plan sets one
+set clock_leaf_sinks {}
+if {$floorplan_plan eq "compact"} {
+  # Under the updated kit's wire capacitance the builder's own clustering gave 968 tree cells against the
+  # base's 626. Leaves of at most 30 registers, the base's mean, gave 733 at the same 72 ps register slew.
+  set clock_leaf_sinks 30
+}
 # SRAM clocks hang on tree nets this much ahead of the registers' mean arrival at SS, behind a buffer of their own
 set sram_clock_lead 60
 set sram_clock_reach 300
