@@ -24,6 +24,31 @@ gmm_slice,setup_slack_ns,0.054288
 gmm_slice,synth_cells,47602
 gmm_slice,timed_endpoints,56379
 gmm_slice,wire_length_um,493908
+gmm_slice_compact,bench_cycles,18898
+gmm_slice_compact,bench_first_handover_cycles,1309.3
+gmm_slice_compact,bench_frame_scores_per_cycle,0.7966
+gmm_slice_compact,bench_frame_scores_per_cycle_n32,0.7791
+gmm_slice_compact,bench_frame_scores_per_cycle_n8,0.7166
+gmm_slice_compact,bench_frame_set_latency_cycles,689.3
+gmm_slice_compact,bench_frames_per_fetch,4
+gmm_slice_compact,bench_workload_end_ns,17536
+gmm_slice_compact,bench_workload_start_ns,376.391
+gmm_slice_compact,cell_area_um2,9146.25
+gmm_slice_compact,cell_power_mw,21.2272
+gmm_slice_compact,core_area_um2,26335.1
+gmm_slice_compact,core_aspect_ratio,2
+gmm_slice_compact,die_area_um2,27083.4
+gmm_slice_compact,excepted_endpoints,817
+gmm_slice_compact,exceptions,10
+gmm_slice_compact,hold_slack_ns,0.00277
+gmm_slice_compact,max_delays_ns,0.943
+gmm_slice_compact,period_ns,0.943
+gmm_slice_compact,power_mw,77.3805
+gmm_slice_compact,scoring_efficiency,0.99575
+gmm_slice_compact,setup_slack_ns,0.101634
+gmm_slice_compact,synth_cells,47480
+gmm_slice_compact,timed_endpoints,56379
+gmm_slice_compact,wire_length_um,484252
 gmm_slice_eco,bench_cycles,18898
 gmm_slice_eco,bench_first_handover_cycles,1309.3
 gmm_slice_eco,bench_frame_scores_per_cycle,0.7966
