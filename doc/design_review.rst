@@ -6,7 +6,8 @@ working concrete cases through it. A second review of the plan added cases
 S1 to S5, and a review of the first signed-off layout added L1 to L7, and a review of the
 release 1.1 plan added E1 to E4, a review of the release 1.2 plan added F1
 to F5, a review of the release 1.3 plan added P1 to P5, and a review of
-the release 1.4 plan added W1 to W4. Every
+the release 1.4 plan added W1 to W4, and a review of the release 1.5 plan
+added C1 to C5. Every
 case below failed on the plan or the layout as first written. The table
 gives the fix that the design carries and the test or run that covers it.
 Runs named in the last column are runs of the top-level testbench
@@ -419,3 +420,65 @@ Runs named in the last column are runs of the top-level testbench
      - ``macros.loader_gap`` of ``make wide-check-floorplan`` and the
        ``loader_gap`` density of ``wide-check-implementation`` (39.3% under
        the pins, at most 65%), each with its self-test
+   * - C1
+     - medium
+     - The plan called 65% the one requirement that changes, which reads as
+       a relaxed target, while the requirements size the slice at 52% and
+       no target may be relaxed.
+     - The compact's outline is the cost-reduced chip's slice place, a
+       denser and harder target than 52%. The five released levels keep
+       52%, and every other requirement holds on the compact.
+     - ``make released-unchanged fast-unchanged wide-unchanged`` in ``make
+       signoff``, each with its self-test; ``utilization.floorplan`` of ``make
+       compact-check-floorplan`` (65.1%) and the die window in the compact's
+       sign-off (27,083 um2)
+   * - C2
+     - high
+     - Release 1.0's loader gap, sized from the loader at 65% over the bank
+       height (60.9 um), with four units of 44.44 um and two fence gaps
+       needs 256 um against a 230 um core, and the floorplan script clamps
+       the gap with a message, so the loader would spill unplanned.
+     - Pair channels of 7 um leave a gap of 50.79 um over the 41.30 um that
+       the pin row needs with its halos. The loader region is the gap with
+       16 um of rows above the bank row (50.79 x 60.0 um), held at
+       global placement. A gap or a loader that does not fit stops the
+       floorplan with an error.
+     - ``macros.loader_gap`` and ``macros.loader_region`` of ``make
+       compact-check-floorplan`` and ``loader_gap`` of
+       ``compact-check-implementation`` (56.8% after routing), with ``make
+       compact-rules-selftest`` and ``compact-floorplan-stop-selftest``
+   * - C3
+     - high
+     - Only the mean density was budgeted. About 6,800 um2 of lanes,
+       mergers, sequencer and score path fall to an upper region of about
+       9,700 um2 free, 65 to 70% against release 1.0's 44% and the placer's
+       0.60.
+     - A density budget by region (bank row, loader region, strip, upper
+       region west and east of the frame macro) in the design plan, the
+       placer's target set to 0.72 from it, and two other arrangements placed
+       beside the first (a thinner strip, the frame macro at the north edge).
+     - ``density.regions`` of ``make compact-check-floorplan``, with its
+       self-test; placement runs ``compact-place-1`` to ``-6`` with their
+       congestion maps (compact run record); global route of the chosen
+       floorplan without overflow (run ``compact-4``)
+   * - C4
+     - medium
+     - The die bound of 27,300 um2 sat one row above the computed outline,
+       so a netlist 0.9% larger would fail it while the utilization check
+       passed.
+     - The first synthesis on the updated kit fixes the size, and the die
+       window is one utilization point either way, 26,700 to 27,600 um2.
+     - ``compact-syn-1`` (8,572.6 um2 of scan-netlist cells) and the
+       floorplan check; ``die_area_um2`` (27,083) and
+       ``core_aspect_ratio`` (2.000) in the compact's sign-off
+   * - C5
+     - low
+     - The cell power bound of 21.5 mW was given as keeping all of release
+       1.3's recovery, but it allows 0.53 mW over the kit-update ECO's
+       20.97 mW.
+     - The bound stays at 21.5 mW, stated as 0.53 mW over the ECO's figure
+       for the repair that a denser layout needs, and the compact's power
+       is split against the ECO's.
+     - ``cell_power_mw`` in the compact's sign-off; its power split by
+       class, unit, flavour and macro type against release 1.3's kit-update
+       ECO (``power_compact.rst``)

@@ -14,10 +14,11 @@ Hand-off views
 ``build/views/frozen`` from its final layout, those of the kit-update ECO
 into ``build/views/eco``, those of the metal-only ECO (``gmm_slice_meco``)
 into ``build/views/meco``, those of the 1.2 GHz grade
-(``gmm_slice_fast``) into ``build/views/fast`` and those of the derivative
-(``gmm_slice_wide``) into ``build/views/wide``, each once that level's final
-layout exists. The ECO levels, the grade and the derivative are extracted
-with the kit update's rules. The
+(``gmm_slice_fast``) into ``build/views/fast``, those of the derivative
+(``gmm_slice_wide``) into ``build/views/wide`` and those of the compact
+derivative (``gmm_slice_compact``) into ``build/views/compact``, each once
+that level's final layout exists. The ECO levels, the grade and the two
+derivatives are extracted with the kit update's rules. The
 small views are also kept under ``views/``, one folder for each level
 (``make update-views``). A change then shows up in review, and sign-off
 compares them with a fresh build. Each committed view says in its first
@@ -140,6 +141,18 @@ since their M8 and M9 straps end at the core's edge.
 All three levels match the reference in all 994 pins. The self-test moves one
 shape of ``pt_in_data[7]`` by 0.048 um, which fails and is named, and
 changes one obstruction, which passes.
+
+The compact derivative has a smaller outline, so ``make check-lef-compact``
+applies a rule set of its own (``--rules compact``): the macro's words but
+its size, every pin's name, order, direction, use, layer and shape size as
+the reference's, each pin on its reference edge, the west and east pins at
+their reference heights, the south row at its reference pitch and centred on
+the die within 0.05 um, the north and south pins in their reference order,
+supply pins on M8 and M9 inside the die, and the size of the compact's final
+DEF. ``make check-lef-compact-selftest`` writes seven broken copies
+(``scripts/break_lef.py``): a ``pt_*`` pin raised, the south row shifted, one
+``prm_*`` pin off its pitch, two pins swapped in order, a north pin off its
+edge, a pin on another layer and a larger size. Each fails by its own rule.
 
 Timing model against the flat netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -625,6 +638,60 @@ the 257 pass-through paths (run ``wide-1``, commit ``6c0e471``).
    * - ``ir_drop_pct``
      - 1.61%
      - worst static drop with 4.0 mW for each 256x128 (estimate)
+
+Compact derivative
+------------------
+
+The cost-reduced chip takes ``gmm_slice_compact``'s views (``views/compact``,
+``make views-compact``) in the places of the 1.06 GHz slices. The compact has
+the revised function, is built on the updated kit and extracted with its
+rules, and has the base's eleven macros, all empty in the GDS. Its die is
+231.66 x 116.91 um (core 229.50 x 114.75 um, the same 1.08 um margin), and
+its pins keep release 1.0's order, edges, layers and shapes. The ``pt_*``
+pins stand at release 1.0's heights, so that the chip's pass-through bus
+keeps its track between abutted slices, and the ``prm_*`` row keeps its
+0.144 um pitch, centred on the south edge. The north pins keep their shares
+of the width, so their positions scale with it. The supply pins are the
+M8 and M9 mesh of the smaller grid. Its Liberty models are written at
+943 ps and its handed-off constraints are those of the other 1.06 GHz levels.
+
+``make check-views`` passed on its views: the LEF passes the compact's rule
+set against release 1.0's in all 994 pins and has the floorplan's die, the
+model agrees with the flat netlist in 1,884 slacks at SS and at FF, and two
+abutted copies keep +612.5 ps of setup and +75.4 ps of hold on the 257
+pass-through paths (run ``compact-5``, commit ``c8ea5f4``).
+
+.. list-table:: Power of the compact at the workload at SS (run ``signoff-compact-3``)
+   :header-rows: 1
+
+   * - figure
+     - ``gmm_slice_compact``
+     - meaning
+   * - ``power_mw``
+     - 77.38 mW
+     - total
+   * - ``macro_power_mw``
+     - 56.15 mW
+     - the eleven SRAM macros (estimate)
+   * - cell power
+     - 21.23 mW
+     - standard cells, at most 21.5 mW
+   * - ``sequential_power_mw``
+     - 11.54 mW
+     - flops, latches and clock gates
+   * - ``combinational_power_mw``
+     - 5.75 mW
+     - logic and buffers
+   * - ``clock_power_mw``
+     - 3.93 mW
+     - clock trees
+   * - ``leakage_power_mw``
+     - 1.63 mW
+     - leakage at SS, 1.42 mW of it the macros', at most 1.80 mW
+   * - ``ir_drop_pct``
+     - 1.57%
+     - worst static drop with 2 mW a 256x64 and 3 mW the frame macro
+       (estimate)
 
 Scan
 ----

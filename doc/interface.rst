@@ -331,6 +331,9 @@ The rounding term ``R`` depends on the level:
    * - ``gmm_slice_wide``
      - 16
      - rounded to nearest, half up (derivative of release 1.4)
+   * - ``gmm_slice_compact``
+     - 16
+     - rounded to nearest, half up (compact derivative of release 1.5)
 
 Rounded down, the interpolated correction is never above its exact value, so
 each merge is about half a score unit low on average and a state of 32
@@ -347,6 +350,14 @@ The derivative ``gmm_slice_wide`` keeps each bank pair's 256 rows of 128 bits
 in one 256x128 macro instead of two 256x64 banks. Its ports, timing at the
 ports and behaviour are those of ``gmm_slice_meco`` cycle for cycle, and the
 same bench, model and cases verify it.
+
+The compact derivative ``gmm_slice_compact`` is the revised sources in a
+smaller outline (231.66 x 116.91 um). Its ports, their order, edges and
+layers, the heights of the ``pt_*`` pins and the pitch of the ``prm_*`` row
+are release 1.0's, its timing at the ports and behaviour are those of
+``gmm_slice_meco`` cycle for cycle, and the same bench, model and cases
+verify it. The north pins keep their shares of the edge, so they stand
+closer together than release 1.0's.
 
 Flow control and order
 ----------------------

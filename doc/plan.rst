@@ -576,3 +576,153 @@ supply pins: the grid's M8 straps end on vias where core M5 straps meet the
 east edge, and fill the channel over the frame macro, so only this placement
 of macros gives release 1.0's supply pins shape for shape. The derivative's
 run record gives the figures of both arrangements and the wires at each cut.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a compact derivative of the slice, ``gmm_slice_compact``,
+for a cost-reduced variant of the chip whose floorplan gives each 1.06 GHz
+slice about 80% of release 1.0's area. The five released levels stay as
+released, and the requirements' 52% still sizes each of them. ``make
+signoff`` compares the final DEF and netlist of the base and its two ECO
+levels with release 1.3's by hash, the grade's with release 1.2's and the
+derivative's with release 1.4's (``make wide-unchanged``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - start
+     - netlist and function
+   * - ``gmm_slice_compact``
+     - RTL, on the updated kit from synthesis on
+     - the revised sources of release 1.1 as ``make meco-sources`` builds
+       them, F = 4, the base's eleven macros, top module ``gmm_slice``
+
+The compact meets every target of the requirements at 943 ps in both modes
+on the updated kit. Its outline is the chip floorplan's slice place, sized
+for 65% starting utilization, which is a denser and harder target than the
+requirements' 52%. At the workload at SS its cell power (``power_mw`` less
+``macro_power_mw``) is at most 21.5 mW, 0.53 mW over the kit-update ECO's
+20.97 mW on the same kit and function, for the repair that a denser layout
+needs, and its leakage with the macros is at most 1.80 mW. Setup slack is at
+least 20 ps in every mode and corner, and static drop is judged with the
+base's macro figures. It is built with release 1.3's power plan. Every flow
+and check change of the release sits behind ``FLOW_FLOORPLAN=compact``, and
+the compact's slew limit, its density budget and its loader region are set
+only under it.
+
+Outline
+~~~~~~~
+
+The first synthesis on the updated kit fixes the size: the scan netlist holds
+8,572.6 um2 of cells beside the macros' 8,578.5 um2, so the core is
+sqrt((8,572.6 + 8,578.5) / 0.65 / 2) = 114.9 um tall. That rounds to 425 rows
+and 229.50 x 114.75 um, 65.1% full, and the die with its 1.08 um margin is
+231.66 x 116.91 um (27,083 um2), inside the locked window of 26,700 to
+27,600 um2 and 20.0% under release 1.0's 33,872 um2. The floorplan script
+computes the outline from the netlist as the base's does.
+
+Floorplan
+~~~~~~~~~
+
+The compact keeps release 1.0's arrangement and makes it narrower.
+
+- Four bank-pair units of 40.44 um (two banks and a 7 um pair channel) stand
+  on the south edge, the outer ones flush with the core's sides. A 7 um
+  channel leaves 3 um of rows between the halos, which carries the pair's
+  capture, address and write registers and about 450 vertical tracks on M3,
+  M5 and M7 for the pair's 278 signal pins.
+- The fence gaps are the fences' 4.47 um with a halo on each side (8.47 um),
+  and the loader takes the rest of the row: a gap of 50.79 um centred on the
+  core, over the ``prm_*`` pin row of 37.30 um, which needs 41.30 um with its
+  halos. The fences' centres lie 44.7 um from the core's sides, within a
+  tenth of the width of the quarter points.
+- The loader region is the gap with 16 um of rows above the bank row's halo,
+  50.79 x 60.0 um. The loader's 1,663.5 um2 of scan-netlist cells fill 54.6%
+  of it. The floorplan stops with an error when the gap cannot hold the pin
+  row with its halos, or when the loader would fill more than 65% of its
+  region.
+- A bank data strip of 12 um runs above the bank row on each side of the
+  loader region, held to 30% density at global placement as in release 1.0.
+- The frame macro stands at the centre of the upper region with its pins
+  west (98.1 um free on that side), on the loader region's top halo. The
+  score macros stand at the north-east corner beside the ``scr_*`` pins,
+  with a 7 um channel between them.
+- Pins keep release 1.0's order, edges and layers. The ``pt_*`` pins keep
+  release 1.0's heights, since the band is the bank row's as before, and the
+  ``prm_*`` row keeps its 0.144 um pitch, centred on the south edge. The north
+  pins keep their shares of the core width.
+
+Over a 12 um strip the loader region held 65.6% of its free rows at
+placement, past its limit before the tree and repair, so the region takes
+4 um of the upper region's rows under the frame macro's halo. A partial
+blockage of 80% over the region at global placement then leaves it at about
+55% of its free rows.
+
+Density budget
+~~~~~~~~~~~~~~
+
+The free rows are the core less the macros and their 2 um halos, about
+15,500 um2 in the five regions below. At placement the cells take about
+8,900 um2 (the scan netlist, spares, taps and placement repair). The bank
+row's channels and fences hold fixed content, the loader region has its own
+limit and the strip its blockage, so the upper region takes the rest, about
+6,500 um2 on 9,570 um2 of free rows (68%), against 44% in release 1.0.
+
+.. list-table:: Placed density by region, cells over free rows
+   :header-rows: 1
+   :widths: 22 30 14 34
+
+   * - region
+     - extent
+     - budget
+     - basis
+   * - bank row
+     - south edge to the banks' halo, beside the loader region
+     - 60%
+     - fences at 50%, channels of 3 um of rows
+   * - loader region
+     - the loader gap, up to 16 um above the bank row's halo
+     - 65%
+     - the loader at 54.6% and its repair
+   * - strip
+     - 12 um above the bank row's halo, beside the loader region
+     - 30%
+     - the strip's blockage
+   * - upper west
+     - above the strip, west of the frame macro's centre line
+     - 75%
+     - the rest, at 68%, and room for legalization
+   * - upper east
+     - above the strip, east of the frame macro's centre line
+     - 75%
+     - as upper west
+
+The placer's target density is 0.72, the upper region's 68% and four points
+for its spread, in place of release 1.0's 0.60. The floorplan check reports
+each region's placed density against the budget and fails a region over it,
+or a placer target more than five points under the densest budget but the
+strip's.
+
+The compact's run record compares this arrangement at placement with a
+thinner strip beside the loader region and with the frame macro flush with
+the north edge, and gives the wires at each cut. Neither alternative gained
+over the placer's run-to-run spread, so the plan's first arrangement stands.
+
+Scan enable and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both modes hold ``scan_en`` constant by case analysis, so no timing repair
+sees the slews of its buffer tree, while sign-off judges every pin. On the
+compact's first layout one rebuffered scan-enable net reached 334 ps at its
+loads against the kit's 320 ps at SS. The compact's repair on extracted
+wires therefore frees the tree for one more repair of limits alone, under a
+slew limit of 300 ps.
+
+Under the updated kit's wire capacitance the tree builder's own clustering
+gives its leaves about 16 registers each, against about 30 in the base, and
+twice the base's leaf buffers. The compact bounds a leaf at 30 registers, the
+base's mean, which brings the tree back near the base's size at the same
+register slew.

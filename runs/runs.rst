@@ -650,6 +650,182 @@ changes that its record gives.
      - 0
      - 53,029 (ECOs 53,067, grade 55,581, derivative 53,082), spares included
      - 9,153.5 (ECOs 9,150.2, grade 9,374.4, derivative 9,182.7)
+   * - compact-syn-1
+     - the flow of 9939aa5 before the changes that the record lists, the compact's sources on the updated kit (``make compact-synth``)
+     - 4
+     - synthesis (ideal clocks)
+     - -47.9
+     -
+     -
+     -
+     -
+     - 47,480
+     - 7,600.8
+   * - compact-place-1
+     - 9939aa5 before the record's changes: first and north, placer target left at 0.60; thin stopped at the floorplan
+     - 4
+     - detailed placement; loader region 64.0% (first)
+     - +73.5 (first), +27.9 (north)
+     - 0
+     -
+     -
+     -
+     - 50,004 (first) and 660 spares
+     -
+   * - compact-place-2
+     - the same, target 0.72; first, thin and north
+     - 4
+     - detailed placement; loader region 65.6% (first), over its limit
+     - +78.1, +60.7, +56.6
+     - 0
+     -
+     -
+     -
+     - about 50,000 and 660 spares
+     -
+   * - compact-place-3
+     - the loader region 16 um above the bank row's halo
+     - 4
+     - detailed placement; loader region 64.7%, 62.9%, 64.4%; 177, 546 and 163 tracks over the adjusted capacity
+     - +63.2, -87.4 (thin), +56.6
+     - 0 (first)
+     -
+     -
+     -
+     - about 50,000 and 660 spares
+     -
+   * - compact-place-4
+     - a partial blockage over the loader region, whose figure took the floorplan's estimate by a clash of names
+     - 4
+     - detailed placement; loader region 2.0%
+     - +47.7 (first), +56.6 (north)
+     - 0
+     -
+     -
+     -
+     - about 50,000 and 660 spares
+     -
+   * - compact-place-5
+     - the blockage at 58%, first and north
+     - 4
+     - detailed placement; loader region 40.8%, 40.6%; 147 and 421 tracks over
+     - +53.3, +64.7
+     - 0
+     -
+     -
+     -
+     - about 50,000 and 660 spares
+     -
+   * - compact-place-6
+     - the blockage at 80%, first (chosen) and north
+     - 4
+     - detailed placement; loader region 54.7%, 54.2%; 283 and 151 tracks over
+     - -87.2 (first, one net), +45.3
+     - -109.3 (first)
+     -
+     -
+     -
+     - 50,186 (first) and 660 spares
+     -
+   * - compact-1
+     - 9939aa5 before the record's changes, first arrangement
+     - 4
+     - GDS; signoff-compact-1
+     - +76.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 53,239 with the spares
+     - 9,142.3 with the spares
+   * - compact-2
+     - a slew limit of 290 ps in every stage
+     - 4
+     - clock tree, then stopped
+     - +2.5
+     - 0
+     - +7.4
+     -
+     -
+     - 53,422 besides the spares
+     -
+   * - compact-3
+     - a limit of 300 ps in the repair on extracted wires only
+     - 4
+     - GDS, the layout of compact-1 again
+     - +76.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 53,239 with the spares
+     - 9,142.3
+   * - compact-4
+     - 9939aa5, the scan enable's tree freed for a repair of limits (``make compact-final``)
+     - 4
+     - GDS
+     - +76.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 53,239 with the spares
+     - 9,142.3
+   * - tree-1
+     - compact-4's placement, the tree stage alone with a slew aim of 83 ps
+     - 4
+     - clock tree; 931 tree cells
+     - +41.3
+     - 0
+     - +7.4
+     -
+     -
+     -
+     -
+   * - tree-2
+     - the same with leaves from BUFx6f up
+     - 4
+     - clock tree; 916 tree cells
+     - +16.5
+     - 0
+     - +7.6
+     -
+     -
+     -
+     -
+   * - compact-5
+     - c8ea5f4, leaves of at most 30 registers (``make compact-final``)
+     - 4
+     - GDS; 744 tree cells
+     - +97.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 53,086 with the spares
+     - 9,067.8 besides the spares
+   * - signoff-compact-1
+     - whole sign-off of compact-1 with ``--record``
+     - 4
+     - sign-off: FAIL electrical (slew 334 ps at ten pins)
+     - +88.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 53,239 with the spares
+     - 9,142.3
+   * - signoff-compact-2
+     - whole sign-off of compact-4 with ``--record``
+     - 4
+     - sign-off: PASS
+     - +88.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 53,239 with the spares
+     - 9,142.3
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -662,7 +838,9 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``power_recovery.rst`` (``power-1`` to ``power-4``, ``eco-r13-1``,
 ``meco-r13-1``, ``signoff-r13-1`` and ``release-4``), ``derivative.rst``
 (``wide-syn-1``, ``wide-place-1`` to ``wide-place-5``, ``wide-1``,
-``signoff-wide-1``, ``signoff-wide-2`` and ``release-5``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
+``signoff-wide-1``, ``signoff-wide-2`` and ``release-5``), ``compact.rst``
+(``compact-syn-1``, ``compact-place-1`` to ``compact-place-6``, ``compact-1``
+to ``compact-5``, ``tree-1``, ``tree-2`` and ``signoff-compact-1`` to ``-3``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
 layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
 figures of the three base levels from ``signoff-r13-1`` and those of the
 grade from ``signoff-r12-1``, which the record check compares later runs

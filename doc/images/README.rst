@@ -18,3 +18,13 @@ of the grade's first run, ``fast-1``.
 layout of run ``wide-1``. ``gmm_slice_wide_centre_placed.png`` is the placed
 picture of the plan's first arrangement, run ``wide-place-4c``
 (``FLOW_WIDE_ARRANGEMENT=centre``), against which the chosen one was judged.
+
+``gmm_slice_compact_placed.png`` and ``gmm_slice_compact_routed.png`` are made
+by ``make compact-picture`` and ``make compact-routed-picture`` from the
+compact derivative's layout of run ``compact-5`` (commit ``c8ea5f4``), whose
+placement is that of ``compact-place-6``. ``gmm_slice_compact_north_placed.png``
+is the placed picture of the north arrangement in ``compact-place-6``
+(``FLOW_COMPACT_ARRANGEMENT=north``). ``gmm_slice_compact_congestion.png`` and
+``gmm_slice_compact_north_congestion.png`` are made by ``make
+compact-congestion-map`` (``scripts/congestion_map.py``) from the two
+placements of ``compact-place-6``.
