@@ -370,37 +370,58 @@ drive 21 to 25 pins each, with 1.9 levels as in the base. Hold buffers rose
 from 773 to 844, mostly on functional paths in the parser and two lane
 columns, so the tree and hold cells fell from 1,752 to 1,588.
 
-.. list-table:: Tree and hold cells by unit, ``compact-5`` less the base (release 1.3), from the census
+.. list-table:: Tree and hold cells by unit against the base (release 1.3), from the census: ``compact-5`` and the derivative (``wide-1``)
    :header-rows: 1
 
    * - unit
-     - tree cells
-     - leaf buffers
-     - hold buffers
+     - compact tree cells
+     - compact leaf buffers
+     - compact hold buffers
+     - derivative tree cells
+     - derivative leaf buffers
+     - derivative hold buffers
    * - parser
      - +23
      - +23
      - +72
+     - +57
+     - +50
+     - +28
    * - lane columns 0 to 3
      - +50
      - +50
      - +87
+     - +201
+     - +142
+     - +17
    * - frame buffer
      - +20
      - +18
      - +4
+     - +5
+     - +7
+     - +18
    * - operand select, score buffer, mergers
-     - +39
-     - +30
+     - +41
+     - +34
      - +2
+     - +74
+     - +57
+     - +1
    * - pass-through, loader, sequencer, others
-     - -25
-     - -17
+     - -27
+     - -21
      - -14
+     - -28
+     - -25
+     - -186
    * - all
      - +107
      - +104
      - +151
+     - +309
+     - +231
+     - -122
 
 .. image:: ../doc/images/gmm_slice_compact_routed.png
    :width: 600
