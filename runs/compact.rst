@@ -218,12 +218,13 @@ placement's global route, by horizontal layer, in the band (the bank row's
    * - M6
      - 657, 573 (87.2%), 42.1 um
      - 1,136, 534 (47.0%), 156.1 um
- At placement the band's M6 is
-not yet cut to 65%, as routing cuts it, and stands at about 87% in every
-arrangement, as the base's did (88.1%) before routing took it to 46.6%.
+
+At placement the band's M6 is not yet cut to 65%, as routing cuts it, and
+stands at about 87% in every arrangement, as the base's did (88.1%) before routing took it to 46.6%.
 
 Neither alternative gained over the placer's spread. The same arrangement
-moved by 140 ps of slack and by 270 tracks from one run to the next, with
+moved by 140 ps of slack (first) and by 270 tracks (north) from one run to
+the next, with
 the single worst path each time on one net of a full adder left far from its
 load. The thin strip lost slack and doubled the tracks over capacity, because
 the strip carries the read and write words sideways and its 6 um took them
@@ -582,8 +583,9 @@ Not checked
 -----------
 
 - The placement comparison rests on two runs per arrangement; the placer
-  moved the same arrangement's slack by 140 ps and its tracks over capacity
-  by 136 between runs, so a small gain of either alternative would not show.
+  moved the same arrangement's slack by up to 140 ps and its tracks over
+  capacity by up to 270 between runs, so a small gain of either alternative
+  would not show.
 - The loader region's blockage figure (80%) was set from the placer's
   measured response, not derived.
 - The leaf bound of 30 registers was tried once; other bounds were not.
