@@ -458,7 +458,7 @@ Runs named in the last column are runs of the top-level testbench
        placer's target set to 0.72 from it, and two other arrangements placed
        beside the first (a thinner strip, the frame macro at the north edge).
      - ``density.regions`` of ``make compact-check-floorplan``, with its
-       self-test; placement runs ``compact-place-1`` to ``-6`` with their
+       self-test; placement runs ``compact-place-1`` to ``-7`` with their
        congestion maps (compact run record); global route of the chosen
        floorplan without overflow (run ``compact-4``)
    * - C4

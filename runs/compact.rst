@@ -158,46 +158,49 @@ edge, which opens about 6 um of rows under it).
    * - ``compact-place-6``
      - the blockage at 80%, first and north
      - loader region 54.7% and 54.2% (chosen: first)
+   * - ``compact-place-7``
+     - thin with the flow of ``compact-place-6``
+     - loader region 52.3%
 
-.. list-table:: The arrangements at placement (``compact-place-3`` for thin, ``compact-place-5`` and ``-6`` for first and north)
+.. list-table:: The arrangements at placement (``compact-place-5`` and ``-6`` for first and north, ``compact-place-3`` and ``-7`` for thin)
    :header-rows: 1
 
    * - figure
      - first (-5, -6)
      - north (-5, -6)
-     - thin (-3)
+     - thin (-3, -7)
    * - core clock, worst slack
      - +53.3, -87.2 ps
      - +64.7, +45.3 ps
-     - -87.4 ps
+     - -87.4, +54.2 ps
    * - tracks over the adjusted capacity
      - 147, 283
      - 421, 151
-     - 546
+     - 546, 228
    * - M6 in the band, busiest cut
      - 86.8%, 87.2%
      - 84.9%, 88.0%
-     - 87.7%
+     - 87.7%, 88.4%
    * - M4 in the band and the upper region, busiest cut
      - 62.6%, 63.2%; 67.1%, 63.7%
      - 61.6%, 60.7%; 66.1%, 66.4%
-     - 68.3%; 72.1%
+     - 68.3%, 62.2%; 72.1%, 68.3%
    * - upper west and east, placed density
      - 68.6%, 67.1% (-6)
      - 68.3%, 66.1% (-6)
-     - 63.8%, 57.1%
-   * - worst slack, macro to capture (-6)
-     - +372.2 ps
-     - +331.2 ps
-     - +229.0 ps
-   * - capture to select (-6)
-     - +254.0 ps
-     - +309.4 ps
-     - +254.3 ps
-   * - select to lane input (-6)
-     - +485.1 ps
-     - +439.8 ps
-     - +463.1 ps
+     - 66.3%, 62.0% (-7)
+   * - worst slack, macro to capture
+     - +372.2 ps (-6)
+     - +331.2 ps (-6)
+     - +260.4 ps (-7)
+   * - capture to select
+     - +254.0 ps (-6)
+     - +309.4 ps (-6)
+     - +227.7 ps (-7)
+   * - select to lane input
+     - +485.1 ps (-6)
+     - +439.8 ps (-6)
+     - +469.5 ps (-7)
 
 The cut report counts route-guide wires at each north-south cut of the
 placement's global route, by horizontal layer, in the band (the bank row's
@@ -220,17 +223,18 @@ placement's global route, by horizontal layer, in the band (the bank row's
      - 1,136, 534 (47.0%), 156.1 um
 
 At placement the band's M6 is not yet cut to 65%, as routing cuts it, and
-stands at about 87% in every arrangement, as the base's did (88.1%) before routing took it to 46.6%.
+stands at about 87% in every arrangement, as the base's did (88.1%) before
+routing took it to 46.6%.
 
 Neither alternative gained over the placer's spread. The same arrangement
 moved by 140 ps of slack (first) and by 270 tracks (north) from one run to
-the next, with
-the single worst path each time on one net of a full adder left far from its
-load. The thin strip lost slack and doubled the tracks over capacity, because
-the strip carries the read and write words sideways and its 6 um took them
-into the upper region's rows. The north placement gave up the macro-to-capture
-stage and the lane inputs for slightly fewer tracks in one of two runs. The
-plan's first arrangement stands.
+the next; the first arrangement's worst path in ``compact-place-6`` and the
+thin one's in ``compact-place-3`` each ran through one full adder placed far
+from its load. The thin strip gives the upper regions 2 to 5 points of
+density back but shortens the macro-to-capture and capture-to-select stages
+by 112 and 26 ps of slack against the first's, and the north placement gave
+up the macro-to-capture stage and the lane inputs for fewer tracks in one of
+two runs. The plan's first arrangement stands.
 
 .. image:: ../doc/images/gmm_slice_compact_placed.png
    :width: 600

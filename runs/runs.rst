@@ -727,6 +727,17 @@ changes that its record gives.
      -
      - 50,186 (first) and 660 spares
      -
+   * - compact-place-7
+     - 32150e2, thin (``make compact-place FLOW_COMPACT_ARRANGEMENT=thin``)
+     - 4
+     - detailed placement; loader region 52.3%; 228 tracks over the adjusted capacity
+     - +54.2
+     - 0
+     -
+     -
+     -
+     - 50,069 and 660 spares
+     -
    * - compact-1
      - 9939aa5 before the record's changes, first arrangement
      - 4
@@ -839,7 +850,7 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``meco-r13-1``, ``signoff-r13-1`` and ``release-4``), ``derivative.rst``
 (``wide-syn-1``, ``wide-place-1`` to ``wide-place-5``, ``wide-1``,
 ``signoff-wide-1``, ``signoff-wide-2`` and ``release-5``), ``compact.rst``
-(``compact-syn-1``, ``compact-place-1`` to ``compact-place-6``, ``compact-1``
+(``compact-syn-1``, ``compact-place-1`` to ``compact-place-7``, ``compact-1``
 to ``compact-5``, ``tree-1``, ``tree-2`` and ``signoff-compact-1`` to ``-3``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
 layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
 figures of the three base levels from ``signoff-r13-1`` and those of the
