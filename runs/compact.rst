@@ -266,13 +266,14 @@ The loader region
 ~~~~~~~~~~~~~~~~~
 
 The loader's 1,663.5 um2 of scan-netlist cells fill 54.6% of a region of
-50.79 x 60.0 um, and the placer, left alone, filled the region to its own
-target like the rest of the core (``compact-place-3``). A partial blockage
+50.79 x 60.0 um, and the placer, left alone, filled the region to about the
+density of the rest of the core (64.7% in ``compact-place-3``). A partial blockage
 over the region at global placement holds it lower. The placer left the
 region at about 0.7 of the blockage's figure (40.8% at 58%, 54.7% at 80%),
 as it leaves the strip at 19% under a figure of 30%, so the region is held at
 80% and measured. After the tree and repair it stood at 56.8% of its free
-rows (``make check-implementation``, run ``compact-1``), under 65% (C2).
+rows (``make check-implementation``, runs ``compact-1`` and ``compact-5``),
+under 65% (C2).
 
 Closure
 -------
