@@ -1,6 +1,84 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 of ``gmm_slice`` adds a sixth level, the compact derivative
+``gmm_slice_compact``, for a cost-reduced variant of the chip whose floorplan
+gives each 1.06 GHz slice about 80% of release 1.0's area. It is ``make
+release`` on a clean checkout of ``d57aa8d`` (run ``release-6``, 155
+minutes), which ended ``SIGNOFF PASS`` on all six levels with the release
+bars, every recorded figure met again. The five released
+levels are as released: the final DEF and netlist of the base and its two ECO
+levels hash as release 1.3's, those of the grade as release 1.2's and those
+of the derivative as release 1.4's.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``gmm_slice_compact``: the revised sources with the base's eleven macros
+  (``make compact-sources``), built at 943 ps on the updated kit with release
+  1.3's power plan, in a 231.66 x 116.91 um outline sized for 65% starting
+  utilization (27,083 um2, 20.0% under release 1.0's).
+- The flow setting ``FLOW_FLOORPLAN=compact`` carries the compact's
+  floorplan: 7 um pair channels, a 50.79 um loader gap with its loader region
+  held at global placement, a density budget by region and the placer's
+  target set from it, the repair of the scan enable's tree on extracted
+  wires, and clock-tree leaves of at most 30 registers. The floorplan stops
+  with an error where the gap cannot hold the ``prm_*`` row or the loader.
+  Without the setting the flow is release 1.4's.
+- The floorplan check reports placed density by region against the budget
+  and the loader region's density, the implementation check the loader
+  region after routing, and the LEF check has a rule set for the compact
+  outline, each with a self-test on broken copies.
+- A score macro check in the project's bench file lists of the revised
+  sources, the derivative and the compact; its self-test kills the held chip
+  enable that sign-off's mutant runs leave alive. The four-state runs on a
+  final netlist have a self-test of their own.
+- ``make wide-unchanged`` holds the derivative to release 1.4's hashes.
+- ``scripts/clock_compare.py`` counts tree and hold cells by unit from the
+  routed netlists, and ``make congestion-map`` draws the placement's
+  over-capacity gcells.
+
+Figures
+~~~~~~~
+
+Run ``signoff-compact-3`` on the layout of run ``compact-5`` (compact run
+record), against release 1.3's base in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``gmm_slice_compact``
+   * - die, 26,700 to 27,600 um2
+     - 27,083 (33,872)
+   * - cell power, at most 21.5 mW
+     - 21.23 (20.65)
+   * - leakage, at most 1.80 mW
+     - 1.63 (1.62)
+   * - setup at SS, at least 20 ps
+     - +101.6 (+54.3)
+   * - hold at FF
+     - +2.8 (+4.6)
+   * - clock-pin slew at TT, at most 60 ps
+     - 46.7 (47.5)
+   * - tree and hold cells, at most 1,795
+     - 1,588 (1,330)
+   * - static IR drop, at most 3%
+     - 1.57% (2.02%)
+   * - M6 over the bank row, under 85%
+     - 66.8% (46.6%)
+   * - loader region, under 65%
+     - 56.8%
+
+Known limits
+~~~~~~~~~~~~
+
+Cell power keeps 0.27 mW under its bound and hold at FF 2.8 ps. The choice
+of arrangement rests on two placements of each, within the placer's spread.
+
 Release 1.4
 -----------
 

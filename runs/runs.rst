@@ -837,6 +837,28 @@ changes that its record gives.
      - 0
      - 53,239 with the spares
      - 9,142.3
+   * - signoff-compact-3
+     - c8ea5f4, whole sign-off of compact-5 with ``--record``
+     - 4
+     - sign-off: PASS
+     - +101.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 53,086 with the spares
+     - 9,146.3
+   * - release-6
+     - d57aa8d, clean checkout beside the lock, ``make release``
+     - 4
+     - sign-off of all six levels with the release bars: PASS, PASS, PASS, PASS, PASS, PASS
+     - +54.3 (ECOs +52.4, grade +42.0, derivative +103.4, compact +101.6)
+     - 0
+     - +4.6 (ECOs +5.5, grade +0.9, derivative +3.8, compact +2.8)
+     - 0
+     - 0
+     - 53,029 (ECOs 53,067, grade 55,581, derivative 53,082, compact 53,086), spares included
+     - 9,153.5 (ECOs 9,150.2, grade 9,374.4, derivative 9,182.7, compact 9,146.3)
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -851,10 +873,11 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 (``wide-syn-1``, ``wide-place-1`` to ``wide-place-5``, ``wide-1``,
 ``signoff-wide-1``, ``signoff-wide-2`` and ``release-5``), ``compact.rst``
 (``compact-syn-1``, ``compact-place-1`` to ``compact-place-7``, ``compact-1``
-to ``compact-5``, ``tree-1``, ``tree-2`` and ``signoff-compact-1`` to ``-3``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
+to ``compact-5``, ``tree-1``, ``tree-2``, ``signoff-compact-1`` to ``-3`` and ``release-6``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
 layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
-figures of the three base levels from ``signoff-r13-1`` and those of the
-grade from ``signoff-r12-1``, which the record check compares later runs
+figures of the three base levels from ``signoff-r13-1``, those of the
+grade from ``signoff-r12-1``, the derivative's from ``signoff-wide-2`` and the
+compact's from ``signoff-compact-3``, which the record check compares later runs
 with. Trials
 ``route-f4-4c`` and ``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
 layout of ``route-f4-4b`` again.
