@@ -19,6 +19,17 @@ define synthesize
 	cat $(1)/$(TOP).cells.txt
 endef
 
+# an ECO's delta alone: OUT_DIR SDC TOP SOURCES VT, on the updated kit
+define synthesize_delta
+	rm -rf $(1)/stages && mkdir -p $(1)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(5)" SYNTH_LIBERTY="$(call ss_liberty,$(5))" \
+	  SYNTH_WITHDRAWN=$(ECO_KIT_DIR)/withdrawn.txt SYNTH_LAYER_RC=$(ECO_KIT_DIR)/setRC.tcl \
+	  $(SYNTH_TOOL) tools/synth_delta.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	grep -E '^(Warning|Note: \[FLOW-04)' $(1)/synth.log || true
+	cat $(1)/cell_usage.txt
+endef
+
 # equivalence of a netlist with the RTL: WORK_DIR NETLIST HINTS REMOVED_OUTPUTS
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # copies one level down. Scan outputs that the RTL ties low are taken off both sides.
