@@ -913,6 +913,127 @@ compact-check: scan-models
 	python3 scripts/kit_update.py --check $(COMPACT_DIR)/layout/7_final.v
 	python3 scripts/check_spares.py $(COMPACT_DIR)/layout/7_final.v --models $(SCAN_CELLS)/*.v
 
+# functional ECO on the metal-only ECO: the per-set score offset
+# The revised sources are copied with the bench checks, and the score offset's patch is applied after the
+# rounded interpolation's. Its synthesis is the netlist that the ECO's netlist is proved against.
+.PHONY: feco-sources feco-synth feco-bench feco-reset-sim
+
+FECO_DIR = $(BUILD)/feco
+FECO_SOURCES = $(FECO_DIR)/src
+FECO_PATCH = eco/score_offset.patch
+FECO_DESIGN = $(FECO_DIR)/design.json
+FECO_SYNTH_DIR = $(FECO_DIR)/synth
+FECO_RTL_FILES = $(FECO_SOURCES)/rtl/gmm_pkg.sv \
+  $(filter-out $(FECO_SOURCES)/rtl/gmm_pkg.sv,$(sort $(wildcard $(FECO_SOURCES)/rtl/*.sv)))
+
+feco-sources: $(FECO_DESIGN)
+feco-synth: $(FECO_SYNTH_DIR)/$(TOP).v
+
+$(FECO_DIR)/sources.sha256: FORCE
+	$(call stamp,$(sort $(shell find rtl sim model tb -type f -not -path '*/__pycache__/*')) \
+	  bench/gmm_slice_tb.f bench/gmm_score_macro_check.sv $(MECO_PATCH) $(FECO_PATCH) design.json \
+	  scripts/revised_design.py,)
+
+$(FECO_DESIGN): $(FECO_DIR)/sources.sha256
+	rm -rf $(FECO_SOURCES) && mkdir -p $(FECO_SOURCES)
+	cp -r rtl sim model tb $(FECO_SOURCES)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FECO_SOURCES) < $(MECO_PATCH)
+	cp bench/gmm_slice_tb.f bench/gmm_score_macro_check.sv $(FECO_SOURCES)/tb/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FECO_SOURCES) < $(FECO_PATCH)
+	python3 $(FECO_SOURCES)/model/gen_cases.py --out $(FECO_SOURCES)/tests/cases > $(FECO_DIR)/cases.log
+	python3 scripts/revised_design.py design.json $(FECO_SOURCES) --out $@
+
+$(FECO_SYNTH_DIR)/inputs.sha256: FORCE | $(FECO_DESIGN)
+	$(call stamp,$(FECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VT) $(tool_versions))
+
+$(FECO_SYNTH_DIR)/$(TOP).v: $(FECO_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(FECO_SYNTH_DIR),$(FUNC_SDC),$(FECO_RTL_FILES))
+
+# The stage that the change takes, measured on the metal-only ECO's sign-off at SS in both modes, and the
+# spares within reach of it, which show why the spares cannot carry it.
+.PHONY: feco-measure
+feco-measure:
+	test -f $(BUILD)/signoff/$(TOP)_meco/parasitics/SS.spef
+	mkdir -p $(FECO_DIR)/measure
+	for mode in func shift; do \
+	  MODE=$$mode openroad -no_splash -no_init -threads 4 -exit flow/feco_stage_timing.tcl \
+	    > $(FECO_DIR)/measure/stage_timing.$$mode.log 2>&1 || { tail -20 $(FECO_DIR)/measure/stage_timing.$$mode.log; exit 1; }; \
+	done
+	python3 scripts/spare_reach.py $(MECO_DIR)/9_meco.def --output $(FECO_DIR)/measure/spare_reach.txt
+
+# The delta is the change alone, synthesized on the updated kit with the stage's measured arrivals as its
+# input delays. The stage splices it into a copy of the metal-only ECO's routed database.
+.PHONY: feco feco-delta feco-picture feco-splice-selftest
+FECO_START ?= $(MECO_DIR)/9_meco
+FECO_DELTA_DIR = $(FECO_DIR)/delta
+FECO_DELTA_TOP = gmm_score_offset_delta
+FECO_DELTA_RTL = eco/score_offset_delta.sv
+FECO_DELTA_SDC = constraints/score_offset_delta.sdc
+FECO_DELTA_VT ?= L R SL
+FECO_DELTA = $(FECO_DELTA_DIR)/delta_cells.tcl
+
+feco: $(FECO_DIR)/10_feco.gds
+feco-picture: $(FECO_DIR)/10_feco.png
+feco-delta: $(FECO_DELTA)
+
+$(FECO_DELTA_DIR)/inputs.sha256: FORCE kit
+	$(call stamp,$(FECO_DELTA_RTL) $(FECO_DELTA_SDC) tools/synth_delta.tcl scripts/delta_cells.py \
+	  $(ECO_KIT_DIR)/withdrawn.txt $(ECO_KIT_DIR)/setRC.tcl,$(FECO_DELTA_VT) $(tool_versions))
+
+$(FECO_DELTA): $(FECO_DELTA_DIR)/inputs.sha256
+	$(call synthesize_delta,$(FECO_DELTA_DIR),$(FECO_DELTA_SDC),$(FECO_DELTA_TOP),$(FECO_DELTA_RTL),$(FECO_DELTA_VT))
+	python3 scripts/delta_cells.py $(FECO_DELTA_DIR)/$(FECO_DELTA_TOP).v --out $@
+
+feco_inputs = FECO_DELTA=$(FECO_DELTA) FECO_SYNTH=$(FECO_SYNTH_DIR)/$(TOP).v KIT_DIR=$(ECO_KIT_DIR)
+
+$(FECO_DIR)/10_feco.sha256: $(FECO_START).gds $(FECO_DELTA) $(FECO_SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(FECO_START).odb $(FECO_START).def $(FECO_START).v $(ECO_KIT_DIR)/* $(FUNC_SDC) $(SHIFT_SDC) \
+	  $(ROUTE_SCRIPTS) tools/eco_hooks.tcl flow/feco.tcl flow/merge_gds.py $(FECO_DELTA) $(FECO_SYNTH_DIR)/$(TOP).v,$(layout_versions) \
+	  $(shell klayout -v))
+
+$(FECO_DIR)/10_feco.gds: private LAYOUT_DIR = $(FECO_DIR)
+$(FECO_DIR)/10_feco.gds: $(FECO_DIR)/10_feco.sha256
+	for kind in odb def v; do \
+	  cmp -s $(FECO_START).$$kind $(FECO_DIR)/start.$$kind || cp $(FECO_START).$$kind $(FECO_DIR)/start.$$kind || exit 1; \
+	done
+	$(feco_inputs) $(call run_layout,feco)
+	cat $(FECO_DIR)/10_feco.rpt
+
+$(FECO_DIR)/10_feco.png: $(FECO_DIR)/10_feco.gds
+	STAGE=10_feco ROUTED=1 BUILD_DIR=$(FECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(FECO_DIR)/picture.log 2>&1 || { tail -20 $(FECO_DIR)/picture.log; exit 1; }
+	convert $@ -resize 800x -colors 32 $@
+
+# The splice alone, on the start database: its netlist must equal the patched sources, and a copy with
+# two of the delta's inputs swapped must not, by the checker's verdict and not by a crash.
+FECO_SPLICE_DIR = $(FECO_DIR)/splice
+feco-splice-selftest: $(FECO_START).gds $(FECO_DELTA) $(FECO_SYNTH_DIR)/$(TOP).v
+	rm -rf $(FECO_SPLICE_DIR) && mkdir -p $(FECO_SPLICE_DIR)/good $(FECO_SPLICE_DIR)/swapped
+	for case in good swapped; do \
+	  cp $(FECO_START).odb $(FECO_SPLICE_DIR)/$$case/start.odb || exit 1; \
+	done
+	FECO_SPLICE_ONLY=$(FECO_SPLICE_DIR)/good/spliced.v BUILD_DIR=$(FECO_SPLICE_DIR)/good $(feco_inputs) \
+	  $(LAYOUT_TOOL) -exit flow/feco.tcl > $(FECO_SPLICE_DIR)/good.log 2>&1 || { tail -20 $(FECO_SPLICE_DIR)/good.log; exit 1; }
+	FECO_SPLICE_ONLY=$(FECO_SPLICE_DIR)/swapped/spliced.v FECO_SWAP="running[0] running[1]" \
+	  BUILD_DIR=$(FECO_SPLICE_DIR)/swapped $(feco_inputs) \
+	  $(LAYOUT_TOOL) -exit flow/feco.tcl > $(FECO_SPLICE_DIR)/swapped.log 2>&1 || { tail -20 $(FECO_SPLICE_DIR)/swapped.log; exit 1; }
+	grep -x 'feco: running\[0\] and running\[1\] swapped' $(FECO_SPLICE_DIR)/swapped.log
+	$(MAKE) feco-splice-equiv-good
+	if $(MAKE) feco-splice-equiv-swapped; then echo "splice selftest: the swapped splice passed equivalence"; exit 1; fi
+	grep -q 'Found difference' $(FECO_SPLICE_DIR)/swapped/equiv/run.log
+	@echo "splice selftest: the splice equals the patched sources, and the swapped splice does not"
+
+feco-splice-equiv-%: private RTL_FILES = $(FECO_RTL_FILES)
+feco-splice-equiv-%: FORCE
+	$(call prove_equal,$(FECO_SPLICE_DIR)/$*/equiv,$(FECO_SPLICE_DIR)/$*/spliced.v,$(FECO_SYNTH_DIR)/stages,scan_out)
+
+# the bench on the patched sources, two-state and four-state
+feco-bench: feco-sources
+	cd $(FECO_SOURCES) && tb/run_bench.sh
+
+feco-reset-sim: feco-sources
+	BENCH_ROOT=$(FECO_SOURCES) tools/bench_poppy.sh
+
 # scan shift and four-state reset simulation
 # The kit's cell models carry RVT names only, so a run-time copy names each module for every flavour.
 SCAN_DIR = $(BUILD)/scan_sim

@@ -39,16 +39,26 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--models", nargs="+", required=True, help="cell models, for pin directions")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, for the spare pattern")
+    parser.add_argument("--in-use", action="append", default=[], metavar="NAME",
+                        help="a spare that an earlier ECO took into use, and that must be in use")
     arguments = parser.parse_args()
     pattern, ties = spare_settings(arguments.settings)
     netlist = Netlist(arguments.netlist, arguments.models)
     spares, faults = spare_faults(netlist, pattern, ties)
+    taken = set(arguments.in_use)
+    faults = [fault for fault in faults if fault.split()[0] not in taken]
+    idle = sorted(name for name in taken if not any(
+        pin in netlist.outputs.get(netlist.cells.get(name, ""), ()) for pin in netlist.pins.get(name, {})))
+    faults.extend(f"{name} is not in use" for name in idle)
     for fault in faults[:20]:
         print(f"error: {fault}")
     if not spares or faults:
-        print(f"SPARES FAIL: {len(spares)} spares, {len(faults)} outputs in use")
+        print(f"SPARES FAIL: {len(spares)} spares, {len(faults)} outputs in use or named spares idle")
         return 1
-    print(f"SPARES PASS: {len(spares)} spares, none in use")
+    if taken:
+        print(f"SPARES PASS: {len(spares)} spares, none in use but the {len(taken)} named")
+    else:
+        print(f"SPARES PASS: {len(spares)} spares, none in use")
     return 0
 
 
