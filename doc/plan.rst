@@ -708,8 +708,10 @@ strip's.
 
 The compact's run record compares this arrangement at placement with a
 thinner strip beside the loader region and with the frame macro flush with
-the north edge, and gives the wires at each cut. Neither alternative gained
-over the placer's run-to-run spread, so the plan's first arrangement stands.
+the north edge, and gives the wires at each cut. At equal settings the first
+arrangement had the worst slack and the most tracks over capacity at
+placement. It stands on its routed result, and the alternatives were not
+routed.
 
 Scan enable and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

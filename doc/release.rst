@@ -76,8 +76,10 @@ record), against release 1.3's base in brackets:
 Known limits
 ~~~~~~~~~~~~
 
-Cell power keeps 0.27 mW under its bound and hold at FF 2.8 ps. The choice
-of arrangement rests on two placements of each, within the placer's spread.
+Cell power keeps 0.27 mW under its bound and hold at FF 2.8 ps. The first
+arrangement stands on its routed result. At placement, at equal settings, it
+had the worst slack and the most tracks over capacity of the three, and the
+other two were not routed.
 
 Release 1.4
 -----------

@@ -226,15 +226,32 @@ At placement the band's M6 is not yet cut to 65%, as routing cuts it, and
 stands at about 87% in every arrangement, as the base's did (88.1%) before
 routing took it to 46.6%.
 
-Neither alternative gained over the placer's spread. The same arrangement
-moved by 140 ps of slack (first) and by 270 tracks (north) from one run to
-the next; the first arrangement's worst path in ``compact-place-6`` and the
-thin one's in ``compact-place-3`` each ran through one full adder placed far
-from its load. The thin strip gives the upper regions 2 to 5 points of
-density back but shortens the macro-to-capture and capture-to-select stages
-by 112 and 26 ps of slack against the first's, and the north placement gave
-up the macro-to-capture stage and the lane inputs for fewer tracks in one of
-two runs. The plan's first arrangement stands.
+The placements repeat exactly at a fixed thread count (4 here), so two runs
+of one arrangement differ only by what was changed between them.
+``compact-place-5`` and ``-6`` differ by the loader blockage's figure (58%
+and 80%), and their difference is the placement's response to it. With more of the
+loader's cells in their region (40.8% to 54.7%) the first arrangement lost
+140.5 ps of slack (+53.3 to -87.2 ps) and took 136 more tracks over capacity
+(147 to 283), while the north one lost 19.4 ps and shed 270 tracks (421 to
+151).
+
+At equal settings (``compact-place-6`` for first and north,
+``compact-place-7`` for thin) the first arrangement had the worst core-clock
+slack (-87.2 ps against +45.3 and +54.2 ps) and the most tracks over the
+adjusted capacity (283 against 151 and 228). Its worst path, one of two
+failing endpoints, runs through one full adder placed far from its load
+(285 ps into 7.0 fF), as the thin one's did in ``compact-place-3``. It had
+the best macro-to-capture and select-to-lane stages (+372.2 and +485.1 ps)
+and the least M6 in the band (87.2%). The thin strip gives the upper regions
+2 to 5 points of density back but shortens the macro-to-capture and
+capture-to-select stages by 112 and 26 ps of slack against the first's, and
+the north placement gives up 41 ps on the macro-to-capture stage and 45 ps
+on the lane inputs.
+
+The first arrangement therefore was not the best at placement. It stands on
+its routed result: ``compact-1``, from ``compact-place-6``, closed at
++76.8 ps at SS, and ``compact-5`` at +97.8 ps with ``signoff-compact-3``
+passing (+101.6 ps of setup). The alternatives were not carried to routing.
 
 .. image:: ../doc/images/gmm_slice_compact_placed.png
    :width: 600
@@ -587,10 +604,11 @@ tree and 21.44 mW in all.
 Not checked
 -----------
 
-- The placement comparison rests on two runs per arrangement; the placer
-  moved the same arrangement's slack by up to 140 ps and its tracks over
-  capacity by up to 270 between runs, so a small gain of either alternative
-  would not show.
+- The arrangements were compared at placement only. The thin and north
+  arrangements, which had better core-clock slack and fewer tracks over
+  capacity than the first at equal settings, were not carried to routing,
+  so the choice rests on the first arrangement's own routed result and not
+  on a routed comparison.
 - The loader region's blockage figure (80%) was set from the placer's
   measured response, not derived.
 - The leaf bound of 30 registers was tried once; other bounds were not.
