@@ -112,7 +112,8 @@ header gives the packet type and the number ``L`` of beats that follow it.
    * - 2 scaling
      - 0
      - distance shift ``DS`` in 36:32 (0 to 31); index shift ``IS`` in 43:40
-       (0 to 15)
+       (0 to 15); score offset ``O`` in 63:48 for ``gmm_slice_feco`` only
+       (`Score offset`_), ignored by the other levels
    * - 3 correction table
      - 2
      - none; payload beat 0 holds entries 0 to 15 and beat 1 entries 16 to 31,
@@ -334,6 +335,10 @@ The rounding term ``R`` depends on the level:
    * - ``gmm_slice_compact``
      - 16
      - rounded to nearest, half up (compact derivative of release 1.5)
+   * - ``gmm_slice_feco``
+     - 16
+     - rounded to nearest, half up, then the score offset (functional ECO
+       of release 1.6)
 
 Rounded down, the interpolated correction is never above its exact value, so
 each merge is about half a score unit low on average and a state of 32
@@ -358,6 +363,44 @@ are release 1.0's, its timing at the ports and behaviour are those of
 ``gmm_slice_meco`` cycle for cycle, and the same bench, model and cases
 verify it. The north pins keep their shares of the edge, so they stand
 closer together than release 1.0's.
+
+Score offset
+------------
+
+The level ``gmm_slice_feco``, the functional ECO of release 1.6 on the
+released base, adds a signed offset to the scores of each parameter set. The
+offset is carried in bits 63:48 of the scaling packet's header. The other
+levels ignore these bits, as before.
+
+.. list-table:: Score offset field of the scaling header
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - bits
+     - field
+     - after a core reset
+   * - 63:48
+     - score offset ``O``, signed 16 bits
+     - 0
+
+``O`` is part of the stream configuration together with ``DS`` and ``IS``,
+and a valid scaling packet loads all three. A parameter set takes ``O`` with
+the rest of its copy of the configuration at the set's header, so packets
+after that header never change the set's scores.
+
+Each frame of a scored state reads::
+
+    sat16(score + O)
+
+where ``score`` is the state's score for that frame as the log-add merge gives
+it with ``R`` = 16, and ``sat16`` limits the sum to -32768 to 32767 as in the
+Gaussian score. A request whose state is not scored still reads -32768 in
+every frame, whatever the offset.
+
+A stream whose scaling packets carry 0 in bits 63:48 is scored exactly as by
+the revised sources of ``gmm_slice_meco``. The level's RTL, model and cases
+are a patched copy of the metal-only ECO's, which ``make feco-sources``
+builds.
 
 Flow control and order
 ----------------------

@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 636f42b..1691d71 100644
+index 636f42b..978ee11 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -200,10 +200,19 @@ class Case:
@@ -13,8 +13,8 @@ index 636f42b..1691d71 100644
 -        return [self.header(model.PACKET_SCALING, length, fields, free)] + self.filler(length)
 +        header = self.header(model.PACKET_SCALING, length, fields, free)
 +
-+        # A random offset keeps within 4,096 of zero, so that few scored words reach a rail and an
-+        # unscored word still stands out. It takes the bits already drawn, and the rest of the case
++        # A random offset keeps within 4,096 of zero, so that few scored words reach a limit and an
++        # unscored word still stands out. It takes the bits already drawn, so the rest of the case
 +        # stays as it was.
 +        if offset is None:
 +            drawn = (header >> 48) & 0x1FFF
@@ -37,8 +37,8 @@ index 636f42b..1691d71 100644
      return case
  
  
++# every slot of a set, three unscored states under its offset, then the last slot with the flags
 +def score_all(case, segment, number, count, flags, delayed=0):
-+    """Request every slot of a set, three unscored states under the set's offset, then the last slot."""
 +    for slot in range(count - 1):
 +        segment.request(case.request(slot, number), delay=delayed if slot == count // 2 else 0)
 +    for slot, other in ((count, number), (200, number), (0, number ^ 0x80)):
@@ -65,7 +65,7 @@ index 636f42b..1691d71 100644
 +
 +def offset_order(case, segment, centre):
 +    # Offsets change between headers and behind a header that waits for its working set. The second
-+    # half of each set's requests is held back until the later scaling packets have been parsed.
++    # half of each set's requests waits 1,500 cycles, by which the later scaling packets are parsed.
 +    rng = case.rng
 +    segment.barrier()
 +    segment.packet(case.table(smooth_table(1400, 5.0)))
