@@ -108,6 +108,9 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP).ci
 	$(MAKE) kit meco-sources
 	signoff run signoff/$(TOP)_meco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP)_meco.ci
+	$(MAKE) feco-sources
+	signoff run signoff/$(TOP)_feco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP)_feco.ci
+	$(MAKE) feco-delta
 	$(MAKE) synth
 	$(MAKE) place check-floorplan
 	$(MAKE) equiv-synth equiv-placed
@@ -626,33 +629,37 @@ released-unchanged-selftest:
 	done
 	@echo "released selftest: a changed DEF or netlist of every released level failed the comparison"
 
-# The derivative stays as released 1.4: its final DEF and netlist must hash as that release's, which
-# make wide-release-hashes wrote from the build of run release-5.
+# The derivative and the compact stay as released in 1.4 and 1.5: each final DEF and netlist must hash as
+# its release's, which make wide-release-hashes wrote from the build of run release-5 and
+# make compact-release-hashes from that of run release-6.
 .PHONY: wide-unchanged wide-unchanged-selftest wide-release-hashes
-WIDE_RELEASED = release/release-1.4.sha256
-WIDE_BAD_DIR = $(WIDE_DIR)/unchanged_selftest
+.PHONY: compact-unchanged compact-unchanged-selftest compact-release-hashes
+level_hashes_wide = release/release-1.4.sha256
+level_hashes_compact = release/release-1.5.sha256
+level_layout_wide = $(WIDE_DIR)/layout
+level_layout_compact = $(COMPACT_DIR)/layout
 
-wide-unchanged:
-	cd $(WIDE_DIR)/layout && sha256sum --strict -c $(abspath $(WIDE_RELEASED))
+wide-unchanged compact-unchanged: %-unchanged:
+	cd $(level_layout_$*) && sha256sum --strict -c $(abspath $(level_hashes_$*))
 
-wide-release-hashes:
-	cd $(WIDE_DIR)/layout && sha256sum 7_final.def 7_final.v > $(abspath $(WIDE_RELEASED))
+wide-release-hashes compact-release-hashes: %-release-hashes:
+	cd $(level_layout_$*) && sha256sum 7_final.def 7_final.v > $(abspath $(level_hashes_$*))
 
-# one bank macro of the other orientation in the DEF, and one cell of another drive in the netlist
-wide-unchanged-selftest:
-	rm -rf $(WIDE_BAD_DIR) && mkdir -p $(WIDE_BAD_DIR)/def $(WIDE_BAD_DIR)/v
-	cp $(WIDE_DIR)/layout/7_final.v $(WIDE_BAD_DIR)/def/
-	cp $(WIDE_DIR)/layout/7_final.def $(WIDE_BAD_DIR)/v/
-	sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_R /' $(WIDE_DIR)/layout/7_final.def > $(WIDE_BAD_DIR)/def/7_final.def
-	sed '0,/^ *BUFx2_ASAP7_75t_L /s//  BUFx3_ASAP7_75t_L /' $(WIDE_DIR)/layout/7_final.v > $(WIDE_BAD_DIR)/v/7_final.v
-	test "$$(diff $(WIDE_DIR)/layout/7_final.def $(WIDE_BAD_DIR)/def/7_final.def | grep -c '^>')" = 1
-	test "$$(diff $(WIDE_DIR)/layout/7_final.v $(WIDE_BAD_DIR)/v/7_final.v | grep -c '^>')" = 1
+# one flop of another flavour in the DEF, and one cell of another drive in the netlist
+wide-unchanged-selftest compact-unchanged-selftest: %-unchanged-selftest:
+	rm -rf $(level_layout_$*)/unchanged_selftest
+	mkdir -p $(level_layout_$*)/unchanged_selftest/def $(level_layout_$*)/unchanged_selftest/v
+	cd $(level_layout_$*) && cp 7_final.v unchanged_selftest/def/ && cp 7_final.def unchanged_selftest/v/
+	cd $(level_layout_$*) && sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_R /' 7_final.def > unchanged_selftest/def/7_final.def
+	cd $(level_layout_$*) && sed '0,/^ *BUFx2_ASAP7_75t_L /s//  BUFx3_ASAP7_75t_L /' 7_final.v > unchanged_selftest/v/7_final.v
+	cd $(level_layout_$*) && test "$$(diff 7_final.def unchanged_selftest/def/7_final.def | grep -c '^>')" = 1
+	cd $(level_layout_$*) && test "$$(diff 7_final.v unchanged_selftest/v/7_final.v | grep -c '^>')" = 1
 	for case in def v; do \
-	  if (cd $(WIDE_BAD_DIR)/$$case && sha256sum --strict --quiet -c $(abspath $(WIDE_RELEASED))); then \
+	  if (cd $(level_layout_$*)/unchanged_selftest/$$case && sha256sum --strict --quiet -c $(abspath $(level_hashes_$*))); then \
 	    echo "unchanged selftest: the comparison passed a changed $$case"; exit 1; \
 	  fi; \
 	done
-	@echo "wide unchanged selftest: a changed DEF and a changed netlist each failed the comparison"
+	@echo "$* unchanged selftest: a changed DEF and a changed netlist each failed the comparison"
 
 # the four-state reset runs of the bench on the grade's sources, at its period
 .PHONY: fast-reset-sim fast-check
@@ -999,10 +1006,15 @@ $(FECO_DIR)/10_feco.gds: $(FECO_DIR)/10_feco.sha256
 	$(feco_inputs) $(call run_layout,feco)
 	cat $(FECO_DIR)/10_feco.rpt
 
+# the routed layout, and the new cells alone over the macros
 $(FECO_DIR)/10_feco.png: $(FECO_DIR)/10_feco.gds
 	STAGE=10_feco ROUTED=1 BUILD_DIR=$(FECO_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(FECO_DIR)/picture.log 2>&1 || { tail -20 $(FECO_DIR)/picture.log; exit 1; }
 	convert $@ -resize 800x -colors 32 $@
+	STAGE=10_feco KEEP_CELLS=$(FECO_DIR)/10_feco.added.txt IMAGE=$(FECO_DIR)/10_feco.added.png BUILD_DIR=$(FECO_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FECO_DIR)/picture.added.log 2>&1 \
+	  || { tail -20 $(FECO_DIR)/picture.added.log; exit 1; }
+	convert $(FECO_DIR)/10_feco.added.png -resize 800x -colors 32 $(FECO_DIR)/10_feco.added.png
 
 # The splice alone, on the start database: its netlist must equal the patched sources, and a copy with
 # two of the delta's inputs swapped must not, by the checker's verdict and not by a crash.
@@ -1026,6 +1038,43 @@ feco-splice-selftest: $(FECO_START).gds $(FECO_DELTA) $(FECO_SYNTH_DIR)/$(TOP).v
 feco-splice-equiv-%: private RTL_FILES = $(FECO_RTL_FILES)
 feco-splice-equiv-%: FORCE
 	$(call prove_equal,$(FECO_SPLICE_DIR)/$*/equiv,$(FECO_SPLICE_DIR)/$*/spliced.v,$(FECO_SYNTH_DIR)/stages,scan_out)
+
+# The ECO's own limits against the metal-only ECO's layout, no withdrawn cell, no spare in use but the
+# four that the metal-only ECO took, the floorplan as it stood, and the [frozen] exceptions as this run's.
+.PHONY: feco-check feco-check-selftest feco-frozen feco-scan-sim feco-netlist-reset-sim
+FECO_FROZEN = signoff/$(TOP)_feco.frozen.toml
+MECO_SPARES = spare_x09_y04_and2x2 spare_x09_y04_nand2x1 spare_x10_y04_and2x2 spare_x11_y03_nand2x1
+
+feco-frozen: $(FECO_DIR)/10_feco.gds
+	python3 scripts/frozen_except.py $(FECO_DIR)/10_feco.removed.txt --level feco --out $(FECO_FROZEN)
+
+feco-check: $(FECO_DIR)/10_feco.gds scan-models
+	python3 scripts/check_feco.py $(FECO_DIR)/start.def $(FECO_DIR)/10_feco.def
+	python3 scripts/kit_update.py --check $(FECO_DIR)/10_feco.v
+	python3 scripts/check_spares.py $(FECO_DIR)/10_feco.v --models $(SCAN_CELLS)/*.v $(addprefix --in-use ,$(MECO_SPARES))
+	python3 scripts/compare_placement.py $(FECO_DIR)/start.def $(FECO_DIR)/10_feco.def --lef $(LAYOUT_LEF)
+	python3 scripts/check_implementation.py $(FECO_DIR)/10_feco.v --clocks $(FECO_DIR)/10_feco.clocks.rpt \
+	  --def $(FECO_DIR)/10_feco.def $(IMPLEMENTATION_ARGS) $(addprefix --spare-in-use ,$(MECO_SPARES))
+	python3 scripts/frozen_except.py $(FECO_DIR)/10_feco.removed.txt --level feco --out $(FECO_DIR)/frozen.toml
+	cmp $(FECO_DIR)/frozen.toml $(FECO_FROZEN) || { echo "$(FECO_FROZEN) is not this ECO's: make feco-frozen"; exit 1; }
+
+# each broken copy of the final DEF must fail the limits, and the spare check must fail with one of the
+# metal-only ECO's spares left unnamed
+feco-check-selftest: $(FECO_DIR)/10_feco.gds scan-models
+	python3 scripts/feco_checks_selftest.py $(FECO_DIR)/start.def $(FECO_DIR)/10_feco.def $(FECO_DIR)/check_selftest
+	if python3 scripts/check_spares.py $(FECO_DIR)/10_feco.v --models $(SCAN_CELLS)/*.v \
+	  $(addprefix --in-use ,$(wordlist 2,4,$(MECO_SPARES))); then \
+	  echo "feco check selftest: a spare in use passed"; exit 1; \
+	fi
+
+# scan shift and the four-state bench on the ECO's final netlist
+feco-scan-sim: $(FECO_DIR)/10_feco.gds scan-models
+	mkdir -p $(FECO_DIR)/scan_sim
+	$(MAKE) scan-sim SCAN_NETLIST=$(FECO_DIR)/10_feco.v SCAN_DIR=$(FECO_DIR)/scan_sim SCAN_CELLS=$(SCAN_CELLS)
+
+feco-netlist-reset-sim: feco-sources scan-models
+	FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) scripts/netlist_bench.sh $(FECO_SOURCES) $(FECO_DIR)/10_feco.v \
+	  $(SCAN_CELLS) $(FECO_DIR)/netlist_sim $(MACROS)
 
 # the bench on the patched sources, two-state and four-state
 feco-bench: feco-sources
@@ -1131,8 +1180,9 @@ reset-sim-selftest:
 signoff: final routed-picture spare-picture
 	$(MAKE) eco eco-picture
 	$(MAKE) meco meco-picture meco-synth
+	$(MAKE) feco-synth feco feco-picture feco-splice-selftest
 	$(MAKE) fast-final
-	$(MAKE) fast-unchanged released-unchanged
+	$(MAKE) fast-unchanged released-unchanged fast-unchanged-selftest released-unchanged-selftest
 	$(MAKE) fast-picture fast-routed-picture
 	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check meco-check
 	$(MAKE) fast-check-floorplan
@@ -1140,18 +1190,21 @@ signoff: final routed-picture spare-picture
 	$(MAKE) fast-scan-sim
 	$(MAKE) fast-reset-sim fast-check
 	$(MAKE) wide-final
-	$(MAKE) wide-unchanged
+	$(MAKE) wide-unchanged wide-unchanged-selftest
 	$(MAKE) wide-picture wide-routed-picture
 	$(MAKE) wide-check-floorplan
 	$(MAKE) wide-check-implementation
 	$(MAKE) wide-scan-sim
 	$(MAKE) wide-bench wide-reset-sim wide-netlist-reset-sim wide-check
 	$(MAKE) compact-final
+	$(MAKE) compact-unchanged compact-unchanged-selftest
 	$(MAKE) compact-picture compact-routed-picture
 	$(MAKE) compact-check-floorplan
 	$(MAKE) compact-check-implementation
 	$(MAKE) compact-scan-sim
-	$(MAKE) compact-bench compact-reset-sim compact-netlist-reset-sim compact-check views
+	$(MAKE) compact-bench compact-reset-sim compact-netlist-reset-sim compact-check
+	$(MAKE) feco-check feco-check-selftest feco-scan-sim
+	$(MAKE) feco-bench feco-reset-sim feco-netlist-reset-sim views
 	$(MAKE) check-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
@@ -1159,6 +1212,7 @@ signoff: final routed-picture spare-picture
 	signoff run signoff/$(TOP)_fast.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_fast
 	signoff run signoff/$(TOP)_wide.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_wide
 	signoff run signoff/$(TOP)_compact.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_compact
+	signoff run signoff/$(TOP)_feco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_feco
 
 # the same with the release bars, under which nothing may be open
 .PHONY: release
@@ -1228,7 +1282,7 @@ power-split-selftest:
 # Each folder gets the GDS, the LEF abstract, two netlists, and Liberty, SPEF and SDC by corner and mode.
 # A second make builds them and reads the source folder only through content stamps, so nothing
 # upstream of the final layout is remade there.
-.PHONY: views views-frozen views-eco views-meco views-fast views-wide views-compact view-files update-views
+.PHONY: views views-frozen views-eco views-meco views-fast views-wide views-compact views-feco view-files update-views
 
 ECO_KIT_DIR ?= $(ECO_DIR)/kit
 VIEWS_SOURCE ?= $(BUILD)/layout
@@ -1248,7 +1302,7 @@ view_env = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_RULES=$
 
 VIEW_LEVELS = frozen $(if $(wildcard $(ECO_DIR)/8_eco.odb),eco) $(if $(wildcard $(MECO_DIR)/9_meco.odb),meco) \
   $(if $(wildcard $(FAST_DIR)/layout/7_final.odb),fast) $(if $(wildcard $(WIDE_DIR)/layout/7_final.odb),wide) \
-  $(if $(wildcard $(COMPACT_DIR)/layout/7_final.odb),compact)
+  $(if $(wildcard $(COMPACT_DIR)/layout/7_final.odb),compact) $(if $(wildcard $(FECO_DIR)/10_feco.odb),feco)
 
 views: $(addprefix views-,$(VIEW_LEVELS))
 
@@ -1262,6 +1316,11 @@ views-eco: $(ECO_DIR)/8_eco.gds
 # the metal-only ECO is extracted with the kit update's rules, like the ECO it starts from
 views-meco: $(MECO_DIR)/9_meco.gds
 	$(MAKE) view-files VIEWS_SOURCE=$(MECO_DIR) VIEWS_STAGE=9_meco VIEWS_DIR=$(BUILD)/views/meco \
+	  VIEWS_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
+
+# The functional ECO's layout is made by make feco.
+views-feco: $(FECO_DIR)/10_feco.gds
+	$(MAKE) view-files VIEWS_SOURCE=$(FECO_DIR) VIEWS_STAGE=10_feco VIEWS_DIR=$(BUILD)/views/feco \
 	  VIEWS_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules
 
 # The grade's layout is made by make fast-final.
@@ -1333,7 +1392,8 @@ update-views: views
 VIEW_CHECK_DIR = $(BUILD)/views/checks
 level_stage = $(if $(filter frozen,$(1)),$(BUILD)/layout 7_final,$(if $(filter eco,$(1)),$(ECO_DIR) 8_eco,$(if \
   $(filter meco,$(1)),$(MECO_DIR) 9_meco,$(if $(filter wide,$(1)),$(WIDE_DIR)/layout 7_final,$(if \
-  $(filter compact,$(1)),$(COMPACT_DIR)/layout 7_final,$(FAST_DIR)/layout 7_final)))))
+  $(filter compact,$(1)),$(COMPACT_DIR)/layout 7_final,$(if $(filter feco,$(1)),$(FECO_DIR) 10_feco,$(FAST_DIR)/layout \
+  7_final))))))
 level_env = VIEWS_SOURCE=$(word 1,$(call level_stage,$(1))) VIEWS_STAGE=$(word 2,$(call level_stage,$(1))) \
   $(if $(filter wide compact,$(1)),FLOW_FLOORPLAN=$(1))
 level_layer_rc = $(if $(filter frozen,$(1)),$(PLATFORM_DIR)/setRC.tcl,$(ECO_KIT_DIR)/setRC.tcl)

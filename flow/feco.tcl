@@ -335,7 +335,7 @@ if {!$splice_only} {
 
 # splice
 # Nets inside the delta are made under the prefix, and each flop becomes the scan flop of its drive with
-# the name of its register in the patched sources.
+# the name of its register in the patched sources, its brackets escaped as the start's names have them.
 set prefix feco_
 set new_nets [dict create]
 proc delta_net {name} {
@@ -365,7 +365,7 @@ foreach cell $delta_cells {
   set scan [scan_master $master_name]
   if {$scan ne ""} {
     set master [$db findMaster $scan]
-    set name [patched_register $name]
+    set name [string map {[ \\[ ] \\]} [patched_register $name]]
   } else {
     set master [$db findMaster $master_name]
     set name $prefix$name
@@ -705,6 +705,13 @@ dict for {name state} $start_insts {
 }
 set file [open $build_dir/10_feco.removed.txt w]
 puts -nonewline $file [join [concat [lsort $removed_names] [lsort $removed_fill]] \n]\n
+close $file
+set file [open $build_dir/10_feco.added.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]] && ![is_fill $inst]} {
+    puts $file [$inst getName]
+  }
+}
 close $file
 set file [open $build_dir/10_feco.cells.txt w]
 foreach kind [lsort [dict keys $kinds]] {

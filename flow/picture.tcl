@@ -39,6 +39,20 @@ if {[info exists ::env(SPARES)]} {
     }
   }
 }
+# the cells that a file names alone among the macros, as for the spares
+if {[info exists ::env(KEEP_CELLS)]} {
+  set file [open $::env(KEEP_CELLS)]
+  set kept [dict create]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set kept $name 1
+  }
+  close $file
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock] && ![dict exists $kept [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 set display {}
 foreach option $options {
   lappend display -display_option $option

@@ -216,10 +216,11 @@ def check_loader_gap(design, masters, plan):
            f"(at most {100 * LOADER_DENSITY_LIMIT:.0f}%), the loader's own {100 * loader / gap_area:.1f}%")
 
 
-def check_spares(netlist, design, masters, settings_path, plan):
-    """Spares by kind and by region of the floorplan, and none of them in use."""
+def check_spares(netlist, design, masters, settings_path, plan, in_use=()):
+    """Spares by kind and by region of the floorplan, and none of them in use but those an earlier ECO took."""
     pattern, ties = spare_settings(settings_path)
     spares, faults = spare_faults(netlist, pattern, ties)
+    faults = [fault for fault in faults if fault.split()[0] not in in_use]
     if not spares:
         report("spares", False, f"no cell matches {pattern}")
         return
@@ -273,7 +274,7 @@ def check_spares(netlist, design, masters, settings_path, plan):
     report("spares", not faults,
            f"{len(spares)} spares in {islands} islands, {area:.1f} um2, {100 * area / logic:.2f}% of the cell area; "
            + (f"{len(faults)} outputs in use" + "".join(f"\n    {fault}" for fault in faults[:10]) if faults
-              else "none in use"))
+              else "none in use" + (f" but the {len(in_use)} that an earlier ECO took" if in_use else "")))
 
 
 def main():
@@ -284,6 +285,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="the routed layout, for the loader gap")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, for the spares")
+    parser.add_argument("--spare-in-use", action="append", default=[], metavar="NAME",
+                        help="a spare that an earlier ECO took into use (check_spares.py holds it in use)")
     arguments = parser.parse_args()
     netlist = Netlist(arguments.netlist, arguments.models)
     check_slvt(netlist)
@@ -298,7 +301,7 @@ def main():
     else:
         plan = layout_plan(arguments.settings)
         check_loader_gap(design, masters, plan)
-        check_spares(netlist, design, masters, arguments.settings, plan)
+        check_spares(netlist, design, masters, arguments.settings, plan, set(arguments.spare_in_use))
     if failures:
         print(f"check_implementation: {len(failures)} failures")
         sys.exit(1)
