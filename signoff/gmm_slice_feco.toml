@@ -37,3 +37,16 @@ rcx = "build/eco/kit/rcx_patterns.rules"
 [[corner]]
 name = "FF"
 rcx = "build/eco/kit/rcx_patterns.rules"
+
+# hand-off views of the functional ECO, committed for the chip team
+[[rebuilt]]
+committed = "views/feco/gmm_slice.lef"
+built = "build/views/feco/gmm_slice.lef"
+
+[[rebuilt]]
+committed = "views/feco/gmm_slice.*.lib"
+built = "build/views/feco/gmm_slice.*.lib"
+
+[[rebuilt]]
+committed = "views/feco/gmm_slice.*.sdc"
+built = "build/views/feco/gmm_slice.*.sdc"
