@@ -113,6 +113,12 @@ def main():
     if lost_tree:
         faults.append(f"{len(lost_tree)} tree cells no longer drive a clock net, such as {lost_tree[0]}")
 
+    for name, net in sorted(final_nets.items()):
+        if not net["clock"] or name not in start_nets:
+            continue
+        new_sinks = [inst for inst, pin in net["pins"] if inst in added]
+        if new_sinks:
+            print(f"clock net {name}: {len(net['pins']) - 1} sinks, {len(new_sinks)} of them new")
     print(f"cells added {len(added)}, start cells removed {len(removed)}, resized {len(resized)}, moved {len(moved)}; "
           f"nets rerouted {len(rerouted)}; tree cells {len(start_tree)} in the start, {len(final_tree)} at the end")
     for fault in faults:
