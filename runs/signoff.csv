@@ -99,6 +99,31 @@ gmm_slice_fast,setup_slack_ns,0.04205
 gmm_slice_fast,synth_cells,49483
 gmm_slice_fast,timed_endpoints,56379
 gmm_slice_fast,wire_length_um,513494
+gmm_slice_feco,bench_cycles,18898
+gmm_slice_feco,bench_first_handover_cycles,1309.3
+gmm_slice_feco,bench_frame_scores_per_cycle,0.7966
+gmm_slice_feco,bench_frame_scores_per_cycle_n32,0.7791
+gmm_slice_feco,bench_frame_scores_per_cycle_n8,0.7166
+gmm_slice_feco,bench_frame_set_latency_cycles,689.3
+gmm_slice_feco,bench_frames_per_fetch,4
+gmm_slice_feco,bench_workload_end_ns,17536
+gmm_slice_feco,bench_workload_start_ns,376.391
+gmm_slice_feco,cell_area_um2,9223.96
+gmm_slice_feco,cell_power_mw,21.0282
+gmm_slice_feco,core_area_um2,33034.8
+gmm_slice_feco,core_aspect_ratio,2
+gmm_slice_feco,die_area_um2,33872.3
+gmm_slice_feco,excepted_endpoints,817
+gmm_slice_feco,exceptions,10
+gmm_slice_feco,hold_slack_ns,0.005697
+gmm_slice_feco,max_delays_ns,0.943
+gmm_slice_feco,period_ns,0.943
+gmm_slice_feco,power_mw,77.1495
+gmm_slice_feco,scoring_efficiency,0.99575
+gmm_slice_feco,setup_slack_ns,0.042321
+gmm_slice_feco,synth_cells,47980
+gmm_slice_feco,timed_endpoints,56635
+gmm_slice_feco,wire_length_um,502166
 gmm_slice_meco,bench_cycles,18898
 gmm_slice_meco,bench_first_handover_cycles,1309.3
 gmm_slice_meco,bench_frame_scores_per_cycle,0.7966
