@@ -7,7 +7,8 @@ S1 to S5, and a review of the first signed-off layout added L1 to L7, and a revi
 release 1.1 plan added E1 to E4, a review of the release 1.2 plan added F1
 to F5, a review of the release 1.3 plan added P1 to P5, and a review of
 the release 1.4 plan added W1 to W4, and a review of the release 1.5 plan
-added C1 to C5. Every
+added C1 to C5. The review of the release 1.6 plan numbered its cases S1 to
+S5 again, so they stand in a table of their own at the end. Every
 case below failed on the plan or the layout as first written. The table
 gives the fix that the design carries and the test or run that covers it.
 Runs named in the last column are runs of the top-level testbench
@@ -482,3 +483,73 @@ Runs named in the last column are runs of the top-level testbench
      - ``cell_power_mw`` in the compact's sign-off; its power split by
        class, unit, flavour and macro type against release 1.3's kit-update
        ECO (``power_compact.rst``)
+
+Release 1.6 review
+------------------
+
+The review of the release 1.6 plan (the score offset as an all-layer
+functional ECO, ``gmm_slice_feco``) found these cases. Its S1 to S5 are not
+the plan review's cases of the same names above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - New flops on the copies' gated clocks miss a one-beat scaling packet
+       behind an empty FIFO, since a copy gate ticks only when a set is
+       accepted into its copy and the holding register's gate only on a
+       FIFO read. Every set is then scored with the reset offset.
+     - Only the two offset copies take the copy gates. The stream offset
+       loads with ``DS`` and ``IS`` on the parser's ungated clock with a
+       load enable, and the set and scored flags take the merger's tag
+       clock and its fifth stage's gated clock. No clock gate or tree cell
+       is added.
+     - ``config`` (its one-beat scaling packets between 300 idle fabric
+       cycles, failed by a copy with the stream offset on the holding
+       register's clock); ``equiv`` and ``rtl`` of run ``signoff-feco-3``;
+       clock slew there and the tree cells of ``make feco-check`` (730 before
+       and after)
+   * - S2
+     - high
+     - A delta synthesized alone sees a whole cycle and builds ripple adds,
+       and at the far end of the wires from the mergers the stage can miss
+       the 20 ps floor.
+     - The stage's arrivals and required times at SS were measured first,
+       and the delta is synthesized against them less 20 ps, with the new
+       flops' measured clock arrivals and the wire allowance that its first
+       layout showed. The offset is selected by a set flag registered with
+       the word.
+     - run ``feco-measure-1`` and the changed stage's slack before and after
+       in the ECO run record (+42.3 ps at SS in ``signoff-feco-3``, from
+       +647.8 ps); ``setup_slack_ns`` there
+   * - S3
+     - medium
+     - The splice's self-test needs the routed metal-only ECO, which CI never
+       builds.
+     - ``make feco-splice-selftest`` runs in ``make signoff``. CI runs the
+       patched sources' bench, coverage and mutants.
+     - ``make feco-splice-selftest`` (the swapped splice fails the proof);
+       the CI time in the release note
+   * - S4
+     - medium
+     - A new flop stitched into the nearest chain can land between
+       fabric-clock flops or between flops of another gated clock, with no
+       lockup latch, and race in shift.
+     - Each new flop follows a flop on its own clock net in that flop's
+       chain, so no lockup latch is needed.
+     - ``make feco-scan-sim`` (eight chains of 1,666 to 1,700 flops, shift
+       without error, in phase and skewed)
+   * - S5
+     - low
+     - The target "the spares unused" fails on the start, whose four carry
+       nets the metal-only ECO drives from spares.
+     - No spare in use beyond the metal-only ECO's four.
+     - ``check_spares.py --in-use`` in ``make feco-check``, and its
+       self-test with one of the four left unnamed

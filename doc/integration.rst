@@ -693,6 +693,48 @@ pass-through paths (run ``compact-5``, commit ``c8ea5f4``).
      - worst static drop with 2 mW a 256x64 and 3 mW the frame macro
        (estimate)
 
+Functional ECO with the score offset
+------------------------------------
+
+A chip that scores two acoustic models in alternation takes
+``gmm_slice_feco``'s views (``views/feco``, ``make views-feco``). The level
+is the metal-only ECO with the score offset (the interface document,
+section "Score offset") added as an all-layer functional ECO, so its
+outline, pins, supply pins, macros and every start cell stand where release
+1.3 put them, and its LEF equals release 1.0's in outline and all 994 pins.
+Its function differs from the metal-only ECO's only in bits 63:48 of the
+scaling packet's header. A stream that carries 0 there is scored exactly as
+by ``gmm_slice_meco``, so a chip that drives those bits low can take either
+level's views. Its Liberty models and handed-off constraints are written as
+the metal-only ECO's, extracted with the kit update's rules.
+
+``make check-views`` passed on its views: the LEF against release 1.0's,
+the model against the flat netlist in 1,884 slacks at SS and at FF, and two
+abutted copies on the 257 pass-through paths (run ``feco-3``, commit
+``01a1d9e``).
+
+.. list-table:: Power of the functional ECO at the workload at SS (run ``signoff-feco-2``)
+   :header-rows: 1
+
+   * - figure
+     - ``gmm_slice_feco``
+     - meaning
+   * - ``power_mw``
+     - 77.15 mW
+     - total
+   * - ``macro_power_mw``
+     - 56.12 mW
+     - the eleven SRAM macros (estimate)
+   * - cell power
+     - 21.03 mW
+     - standard cells, at most 22.4 mW (the metal-only ECO: 20.97 mW)
+   * - ``leakage_power_mw``
+     - 1.63 mW
+     - leakage at SS, macros included, at most 1.80 mW
+   * - ``ir_drop_pct``
+     - 2.02%
+     - worst static drop (estimate, as for the other levels)
+
 Scan
 ----
 

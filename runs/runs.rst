@@ -859,6 +859,83 @@ changes that its record gives.
      - 0
      - 53,029 (ECOs 53,067, grade 55,581, derivative 53,082, compact 53,086), spares included
      - 9,153.5 (ECOs 9,150.2, grade 9,374.4, derivative 9,182.7, compact 9,146.3)
+   * - feco-measure-1
+     - 8cbe7c8, the metal-only ECO's sign-off layout timed at SS (``make feco-measure``)
+     - 4
+     - stage measured: merged scores to the word register, 629 to 651 ps to spare after the inverter
+     - +52.4
+     -
+     -
+     -
+     -
+     - 53,067 with the spares
+     - 9,150.2
+   * - feco-1
+     - delta with ideal clocks, repair to 0 ps (``make feco``)
+     - 4
+     - functional ECO routed and repaired; the changed stage at +3.0 under the 20 ps floor
+     - +3.0
+     -
+     - +6.8
+     - 0
+     - 0
+     - 504 spliced (total not kept)
+     -
+   * - feco-2
+     - 8cbe7c8, delta with the new flops' clock arrivals and a 40 ps wire allowance, repair to 25 ps
+     - 4
+     - functional ECO routed and repaired
+     - +25.8
+     -
+     - +6.7
+     - 0
+     - 0
+     - 53,561 with the spares
+     - 9,224.0
+   * - signoff-feco-1
+     - ``--only logic,layout,timing,decks`` on feco-2
+     - 4
+     - sign-off: FAIL (parasitics, power and IR on the new flops' unescaped names; frozen on fill exceptions)
+     - +58.2
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 53,561 with the spares
+     - 9,224.0
+   * - feco-3
+     - 01a1d9e, the new flops' names escaped as the start's
+     - 4
+     - functional ECO routed and repaired
+     - +25.8
+     -
+     - +6.7
+     - 0
+     - 0
+     - 53,561 with the spares
+     - 9,224.0
+   * - signoff-feco-2
+     - whole sign-off of feco-3
+     - 4
+     - sign-off: FAIL on ``record`` alone (no row yet)
+     - +42.3
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 53,561 with the spares
+     - 9,224.0
+   * - signoff-feco-3
+     - whole sign-off of feco-3 with ``--record``
+     - 4
+     - sign-off: PASS
+     - +42.3
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 53,561 with the spares
+     - 9,224.0
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -873,11 +950,12 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 (``wide-syn-1``, ``wide-place-1`` to ``wide-place-5``, ``wide-1``,
 ``signoff-wide-1``, ``signoff-wide-2`` and ``release-5``), ``compact.rst``
 (``compact-syn-1``, ``compact-place-1`` to ``compact-place-7``, ``compact-1``
-to ``compact-5``, ``tree-1``, ``tree-2``, ``signoff-compact-1`` to ``-3`` and ``release-6``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
+to ``compact-5``, ``tree-1``, ``tree-2``, ``signoff-compact-1`` to ``-3`` and ``release-6``), ``feco.rst``
+(``feco-measure-1``, ``feco-1`` to ``feco-3`` and ``signoff-feco-1`` to ``-3``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
 layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
 figures of the three base levels from ``signoff-r13-1``, those of the
-grade from ``signoff-r12-1``, the derivative's from ``signoff-wide-2`` and the
-compact's from ``signoff-compact-3``, which the record check compares later runs
+grade from ``signoff-r12-1``, the derivative's from ``signoff-wide-2``, the
+compact's from ``signoff-compact-3`` and the functional ECO's from ``signoff-feco-3``, which the record check compares later runs
 with. Trials
 ``route-f4-4c`` and ``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
 layout of ``route-f4-4b`` again.

@@ -28,3 +28,8 @@ is the placed picture of the north arrangement in ``compact-place-6``
 ``gmm_slice_compact_north_congestion.png`` are made by ``make
 compact-congestion-map`` (``scripts/congestion_map.py``) from the two
 placements of ``compact-place-6``.
+
+``gmm_slice_feco_routed.png`` and ``gmm_slice_feco_added.png`` are made by
+``make feco-picture`` from the functional ECO's layout of run ``feco-3``
+(commit ``01a1d9e``): the routed layout, and the 494 cells that the ECO added
+drawn alone over the macros.
