@@ -728,3 +728,66 @@ gives its leaves about 16 registers each, against about 30 in the base, and
 twice the base's leaf buffers. The compact bounds a leaf at 30 registers, the
 base's mean, which brings the tree back near the base's size at the same
 register slew.
+
+Release 1.6
+-----------
+
+Release 1.6 adds ``gmm_slice_feco``, the metal-only ECO with a signed score
+offset per parameter set (the interface document, section "Score offset"),
+for a variant of the chip that scores two acoustic models in alternation.
+The spares cannot carry it, so it is an all-layer functional ECO on the
+routed metal-only ECO at release 1.3's hashes. The six released levels stay
+as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - start
+     - what may change
+   * - ``gmm_slice_feco``
+     - routed ``gmm_slice_meco``
+     - new cells in free rows and new or changed nets on M1 to M7; no start
+       cell moved or removed but fill; macros, pins, outline, pass-through
+       flops, tree cells and the supply layers above M7 as released
+
+The level meets the base's locked limits on the updated kit: every target of
+the requirements at 1.06 GHz in both modes, setup of at least 20 ps in every
+mode and corner, cell power of at most 22.4 mW and leakage of at most
+1.80 mW at the workload at SS. The project adds its own limits for an ECO:
+at most 1,100 new cells (twice the estimate of about 550), at most 300 start
+cells resized and 2,500 nets rerouted (about 5% of the start's), no tree
+cell or clock gate added, moved or resized, the worst setup outside the
+change within 5 ps of the metal-only ECO's, and no spare in use beyond the
+metal-only ECO's four.
+
+Why all layers
+~~~~~~~~~~~~~~
+
+The change needs 64 flops (the stream offset, a copy for each working set,
+and two set stages, a set flag and a scored flag in each merger) and four
+16-bit saturating adders. The die holds 52 free spare flops and 104 XOR and
+XNOR gates, fewer than the change needs, and those in reach of the stage are
+a third of them, so a metal-only patch cannot carry it.
+
+Where the logic goes
+~~~~~~~~~~~~~~~~~~~~
+
+Each merger's ``running`` register reaches the score buffer's word register
+through one inverter and wire, with 629 to 651 ps to spare at SS on the
+metal-only ECO. The add, the saturation and the bypass of unscored words go
+into that stage. The set flag is registered with the word, so the offset's
+select settles early in the cycle, and no pipeline stage is added, which
+keeps the score buffer's handover as it is. The stream offset loads with the
+distance and index shifts on the parser's ungated clock with a load enable,
+since a copy gate or the holding register's gate does not tick on a one-beat
+scaling packet behind an empty FIFO. Only the two offset copies take the copy
+gates, and the flags take the merger's tag clock and its fifth stage's gated
+clock.
+
+The delta is synthesized alone against the stage's measured arrivals and
+required times, less the 20 ps floor, with the new flops' clock arrivals,
+because a module synthesized against a whole ideal cycle builds ripple adds
+that miss in place. Each new flop takes a peer's clock net and scan enable
+and follows it in its chain, so no lockup latch is needed.

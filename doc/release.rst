@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 of ``gmm_slice`` adds a seventh level, ``gmm_slice_feco``, for a
+variant of the chip that scores two acoustic models in alternation. Bits
+63:48 of the scaling packet's header carry a signed score offset per
+parameter set, added to each score of a scored state with saturation, so
+that both models' scores share one beam in the decoder. The level is an
+all-layer functional ECO on the routed metal-only ECO at release 1.3's
+hashes, with every start cell where it was. It is not yet signed off: ``make release`` on a clean checkout of
+``74da270`` (run ``release-7``) had not ended when this note was written. The six released
+levels are as released: the final DEF and netlist of the base and its two ECO
+levels hash as release 1.3's, those of the grade as release 1.2's, those of
+the derivative as release 1.4's and those of the compact as release 1.5's.
+
+Changes since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The interface document describes the score offset (section "Score
+  offset"). ``eco/score_offset.patch``, applied after the rounded
+  interpolation's (``make feco-sources``), changes a copy of the RTL, the
+  model, the case generator and the bench. Random cases fill the offset with
+  values within 4,096 of zero, and ``config`` carries directed offset
+  traffic. Cases without random fill give the revised level's words bit for
+  bit.
+- ``make feco-measure`` times the stage from the mergers to the score
+  buffer's word register on the metal-only ECO's sign-off and counts the
+  spares in reach. ``make feco-delta`` synthesizes the change alone against
+  that stage, and ``make feco`` splices it into a copy of the routed
+  metal-only ECO, places the new cells around the locked start cells,
+  stitches each new flop beside a peer on its own clock net, routes the new
+  and changed nets, repairs only new cells on extracted wires and restores
+  the fill.
+- ``make feco-splice-selftest`` proves the spliced netlist equal to the
+  patched sources and sees a copy with two inputs swapped fail, in ``make
+  signoff``. ``make feco-check`` holds the ECO to the project's own limits,
+  the spares to the metal-only ECO's four and the floorplan to the start's,
+  with a self-test on broken copies.
+- ``make compact-unchanged`` holds the compact to release 1.5's hashes, and
+  ``make signoff`` runs every released level's comparison with its
+  self-test.
+
+Figures
+~~~~~~~
+
+Run ``signoff-feco-3`` on the layout of run ``feco-3`` (ECO run record),
+against the metal-only ECO of release 1.3 in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``gmm_slice_feco``
+   * - cells added, at most 1,100
+     - 494, 64 of them flops
+   * - start cells resized, moved, removed
+     - 0, 0, 0
+   * - nets rerouted, at most 2,500
+     - 739
+   * - setup at SS, at least 20 ps
+     - +42.3 (+52.4)
+   * - setup outside the change, within 5 ps
+     - +52.4 (+52.4)
+   * - hold at FF
+     - +5.7 (+5.5)
+   * - cell power, at most 22.4 mW
+     - 21.03 (20.97)
+   * - leakage, at most 1.80 mW
+     - 1.63 (1.62)
+   * - clock-pin slew at TT, at most 60 ps
+     - 51.5 (48.3)
+   * - static IR drop, at most 3%
+     - 2.02% (2.02%)
+
+Known limits
+~~~~~~~~~~~~
+
+The changed stage closes on the repair of the new cells, on a delta whose
+constraints carry a wire allowance found on its first layout. The offset
+copies' clock leaves carry 71 sinks each, judged only by sign-off's clock
+slew. CI runs the patched sources' bench, coverage and mutants and the delta's
+synthesis, not the ECO itself, which needs the routed metal-only ECO.
+
 Release 1.5
 -----------
 
