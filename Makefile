@@ -1067,11 +1067,14 @@ feco-check-selftest: $(FECO_DIR)/10_feco.gds scan-models
 	  echo "feco check selftest: a spare in use passed"; exit 1; \
 	fi
 
-# slack of the changed stage, the new flops and the rest against the metal-only ECO's, from both sign-offs
+# slack of the changed stage, the new flops and the rest, and the clock-pin slew on the clock nets that took
+# new sinks, against the metal-only ECO's, from both sign-offs
 .PHONY: feco-slack
 feco-slack:
 	python3 scripts/slack_compare.py $(BUILD)/signoff/$(TOP)_meco $(BUILD)/signoff/$(TOP)_feco \
 	  --added $(FECO_DIR)/10_feco.added.txt
+	python3 scripts/leaf_slew.py $(BUILD)/signoff/$(TOP)_meco $(BUILD)/signoff/$(TOP)_feco \
+	  --def $(FECO_DIR)/10_feco.def --added $(FECO_DIR)/10_feco.added.txt
 
 # scan shift and the four-state bench on the ECO's final netlist
 feco-scan-sim: $(FECO_DIR)/10_feco.gds scan-models

@@ -80,8 +80,8 @@ Known limits
 
 The changed stage closes on the repair of the new cells, on a delta whose
 constraints carry a wire allowance found on its first layout. The offset
-copies' clock leaves carry 71 sinks each, judged only by sign-off's clock
-slew. CI runs the patched sources' bench, coverage and mutants and the delta's
+copies' clock leaves carry 71 sinks each, and one of them holds the level's
+worst clock-pin slew, 51.5 ps at TT against 60 ps. CI runs the patched sources' bench, coverage and mutants and the delta's
 synthesis, not the ECO itself, which needs the routed metal-only ECO. It
 passed on a clean clone of ``74da270`` in 33 minutes, above the 20-minute
 aim, beside the release run.

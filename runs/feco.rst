@@ -168,7 +168,9 @@ The 494 added cells alone over the macros (``make feco-picture``, run
 centre, and the adders between the mergers and the score buffers at the
 north-east.
 
-New sinks on the clock nets (``make feco-check``):
+New sinks on the clock nets, with the worst clock-pin slew at TT at their
+sinks in the metal-only ECO's sign-off (run ``release-6``) and in run
+``signoff-feco-3`` (``make feco-slack``, ``scripts/leaf_slew.py``):
 
 .. list-table::
    :header-rows: 1
@@ -176,18 +178,36 @@ New sinks on the clock nets (``make feco-check``):
    * - clock net
      - sinks
      - new
+     - slew before, ps
+     - slew after, ps
    * - ``clknet_0__014236_`` to ``_014239_`` (the four mergers' fifth stage)
      - 19 each
      - 2 each
+     - 27.2 to 31.9
+     - 28.8 to 34.8
    * - ``clknet_leaf_43_core_clk`` (the mergers' tag clock)
      - 22
      - 8
+     - 27.7
+     - 36.9
    * - ``clknet_leaf_33_core_clk`` (the parser's ungated clock)
      - 30
      - 16
-   * - ``clknet_leaf_7__014249_``, ``clknet_leaf_6__014250_`` (the copy gates)
-     - 71 each
-     - 16 each
+     - 26.9
+     - 42.8
+   * - ``clknet_leaf_6__014250_`` (copy gate 1)
+     - 71
+     - 16
+     - 40.3
+     - 51.5
+   * - ``clknet_leaf_7__014249_`` (copy gate 0)
+     - 71
+     - 16
+     - 38.3
+     - 48.8
+
+The copy gate's leaf now holds the level's worst clock-pin slew, 51.5 ps
+against the 60 ps limit.
 
 Run ``feco-3`` differs from ``feco-2`` only in the new flops' names, which
 now escape their brackets as the start's do. Without that, sign-off's
@@ -375,9 +395,10 @@ Not checked, and weaknesses
   allowance for wires, found on ``feco-1``. The stage's repair then closed
   the changed stage at +25.8 ps on the flow's extraction, which sign-off
   read as +42.3 ps. Without the repair the placed delta misses by 90.2 ps.
-- The offset copies' clock leaves went from 55 to 71 sinks each. Sign-off's
-  clock slew limit holds, but no leaf was checked against its own slew
-  apart from that.
+- The offset copies' clock leaves went from 55 to 71 sinks each, and one of
+  them now holds the level's worst clock-pin slew (51.5 ps at TT, limit
+  60 ps). The tree was left as it stood, as the ECO's limits require, so a
+  later change that adds sinks there has 8.5 ps left.
 - ``flow/feco_stage_timing.tcl`` reads the sign-off run's own copies of the
   sequential libraries, so ``make feco-measure`` needs the metal-only ECO's
   sign-off folder.
