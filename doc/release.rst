@@ -10,8 +10,9 @@ variant of the chip that scores two acoustic models in alternation. Bits
 parameter set, added to each score of a scored state with saturation, so
 that both models' scores share one beam in the decoder. The level is an
 all-layer functional ECO on the routed metal-only ECO at release 1.3's
-hashes, with every start cell where it was. It is not yet signed off: ``make release`` on a clean checkout of
-``74da270`` (run ``release-7``) had not ended when this note was written. The six released
+hashes, with every start cell where it was. It is ``make release`` on a clean checkout of ``74da270`` (run
+``release-7``, 177 minutes), which ended ``SIGNOFF PASS`` on all seven
+levels with the release bars, every recorded figure met again. The six released
 levels are as released: the final DEF and netlist of the base and its two ECO
 levels hash as release 1.3's, those of the grade as release 1.2's, those of
 the derivative as release 1.4's and those of the compact as release 1.5's.

@@ -388,6 +388,16 @@ On the layout of ``feco-3``:
   slacks at SS and FF, and two abutted copies meet the 257 pass-through
   paths.
 
+Release
+-------
+
+Run ``release-7`` (``make release`` on a clean checkout of ``74da270``,
+177 minutes) rebuilt all seven levels, found the functional ECO's final
+DEF equal to ``feco-3``'s and the six released levels equal to their
+releases' hashes, passed the splice's self-test and the level's own checks,
+and ended ``SIGNOFF PASS`` on ``gmm_slice_feco`` with the release bars and
+every recorded figure met again.
+
 Not checked, and weaknesses
 ---------------------------
 

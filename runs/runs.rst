@@ -936,6 +936,17 @@ changes that its record gives.
      - 0
      - 53,561 with the spares
      - 9,224.0
+   * - release-7
+     - 74da270, clean checkout beside the lock, ``make release``
+     - 4
+     - sign-off of all seven levels with the release bars: PASS, PASS, PASS, PASS, PASS, PASS, PASS
+     - +54.3 (ECOs +52.4, grade +42.0, derivative +103.4, compact +101.6, functional ECO +42.3)
+     - 0
+     - +4.6 (ECOs +5.5, grade +0.9, derivative +3.8, compact +2.8, functional ECO +5.7)
+     - 0
+     - 0
+     - 53,029 (ECOs 53,067, grade 55,581, derivative 53,082, compact 53,086, functional ECO 53,561), spares included
+     - 9,153.5 (ECOs 9,150.2, grade 9,374.4, derivative 9,182.7, compact 9,146.3, functional ECO 9,224.0)
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -951,7 +962,7 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``signoff-wide-1``, ``signoff-wide-2`` and ``release-5``), ``compact.rst``
 (``compact-syn-1``, ``compact-place-1`` to ``compact-place-7``, ``compact-1``
 to ``compact-5``, ``tree-1``, ``tree-2``, ``signoff-compact-1`` to ``-3`` and ``release-6``), ``feco.rst``
-(``feco-measure-1``, ``feco-1`` to ``feco-3`` and ``signoff-feco-1`` to ``-3``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
+(``feco-measure-1``, ``feco-1`` to ``feco-3``, ``signoff-feco-1`` to ``-3`` and ``release-7``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
 layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
 figures of the three base levels from ``signoff-r13-1``, those of the
 grade from ``signoff-r12-1``, the derivative's from ``signoff-wide-2``, the
