@@ -8,6 +8,7 @@ module gmm_sequencer (
   input  logic            set_index,
   output logic            set_take,
   input  logic            config_change,
+  input  logic            config_set,
   input  logic [1:0][5:0] mixtures,
   input  logic [1:0][7:0] slots,
   input  logic [1:0][7:0] gaussian_margin,
@@ -138,6 +139,7 @@ module gmm_sequencer (
   logic       prepare_done;
   logic [1:0][13:0] product;
   logic       config_change_q;
+  logic       config_set_q;
   logic [1:0][8:0]  base;
   logic [1:0]       scored;
   logic       prepare_leave;
@@ -154,15 +156,24 @@ module gmm_sequencer (
   endfunction
 
   assign queue_pop = (queue_count != 3'd0) & (!prepare_valid | prepare_leave);
-  assign prepare_restart = prepare_valid & !prepare_leave & config_change_q;
+  // A set header changes the copy of the working set it is accepted into, in
+  // this cycle, so the preparation restarts one cycle later, and only when that
+  // copy is the working set the prepared request is scored against. That set
+  // cannot change while the request waits: a set is taken only as the prepared
+  // request leaves.
+  assign prepare_restart = prepare_valid & !prepare_leave & config_change_q
+                         & (config_set_q == set_index);
 
-  // a set header changes the copy in this cycle, so restart one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_change_q <= 1'b0;
     end else begin
       config_change_q <= config_change;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    config_set_q <= config_set;
   end
 
   always_ff @(posedge clk) begin

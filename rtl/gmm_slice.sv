@@ -170,6 +170,7 @@ module gmm_slice (
     .set_index(score_set),
     .set_take(set_take),
     .config_change(config_change),
+    .config_set(bank_write_set),
     .mixtures(mixtures),
     .slots(slots),
     .gaussian_margin(gaussian_margin),
