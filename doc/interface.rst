@@ -158,7 +158,8 @@ Set numbers
 ~~~~~~~~~~~
 
 The sender numbers its parameter sets, and two consecutive sets carry
-different numbers. A parameter set whose ``N`` equals that of the last set
+different numbers. A skipped set does not count, so the set after it must
+differ from the last set loaded. A parameter set whose ``N`` equals that of the last set
 loaded since the core reset is skipped.
 
 Every beat that is transferred on the stream reaches the parser, in order,
@@ -197,9 +198,8 @@ If ``frm_last`` comes before the end of a group, that partial group is
 dropped, and the set holds the groups completed before it. A set that holds
 no complete group is dropped whole.
 
-The block holds two frame sets, one filled while the other is scored.
-``frm_ready`` is 0 while both are full. A frame set is full from its last beat
-until a request releases it.
+The block holds two frame sets, one filled while the other is scored. A
+frame set is full from its last beat until a request releases it.
 
 Requests
 --------
@@ -405,6 +405,11 @@ builds.
 Flow control and order
 ----------------------
 
+Outside the reset windows, ``frm_ready`` is 0 only while both frame sets are
+full, ``req_ready`` only while four or more requests wait to be executed (and
+always once five wait), and ``prm_ready`` only while a set waits at its header
+and the FIFO is full.
+
 Where two requests meet on one resource, the outcome is as follows.
 
 .. list-table::
@@ -445,8 +450,10 @@ Each domain's logic leaves reset on the second edge of its clock after the
 release, or on the third if the release falls within a setup time of an
 edge. ``frm_ready``, ``req_ready``, ``scr_valid`` and ``prm_ready`` are 0 up
 to and including the third edge of their clock after the release of a reset
-that clears the logic behind them, so the first transfer after a reset comes
-on the fourth edge at the earliest.
+that clears the logic behind them, and ``frm_ready``, ``req_ready`` and
+``prm_ready`` rise on the edge after the one at which their logic leaves
+reset, unless flow control holds them, so the first transfer after a reset
+comes on the fourth edge, or on the fifth after a release within a setup time.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``frm_ready``, ``req_ready`` and ``scr_valid`` fall as soon as ``core_rst_n``
@@ -463,7 +470,8 @@ falls. ``prm_ready`` falls as soon as ``fab_rst_n`` falls, and within three
      - outcome
    * - ``fab_rst_n`` alone
      - The fabric side of the loader is cleared and the framer expects a
-       header. Beats transferred before the reset still reach the parser.
+       header. Beats transferred before the reset still reach the parser, also
+       while the reset is held.
        The parser drops a packet that the reset cut when the next header
        arrives, and a working set that the packet was filling stays empty.
        The stream configuration, loaded sets, frame sets, requests and scores
@@ -493,4 +501,6 @@ While requests, frames and parameters are waiting, the block computes one
 chunk of one Gaussian for ``F`` frames each ``core_clk`` cycle. A Gaussian
 takes five cycles, so the block delivers ``F/5`` frame-scores per cycle, less
 one cycle for each completed frame buffer word. With ``N`` Gaussians scored
-against a frame set, that loss is ``1/N`` of scoring.
+against a frame set, that loss is ``1/N`` of scoring. A request whose state
+is not scored takes five cycles for each group, and a request without a state
+takes none.
