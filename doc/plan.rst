@@ -151,14 +151,14 @@ mean by 60 ps at SS. Their input registers sit beside the pins, so the
 macros' 50 ps hold is met without buffer chains.
 
 Each domain synchronizes its own reset (asynchronous assertion, release on
-the second edge) and takes a copy of the other domain's reset through a
-two-flop synchronizer, which synchronizes assertion and release alike. The
-fabric side drives ``prm_ready`` from a flop, cleared by the synchronized
-copy of the core reset, so the framer and the sender always agree on which
-beats were transferred. The core side reacts to a fabric reset only through
-its synchronized copy, so loader state that survives the reset changes on
-clock edges. The FIFO's write pointer is cleared only after the core side has
-stopped reading.
+the second edge). The fabric side also takes a copy of the core reset
+(``u_core_reset_fab``) through a two-flop synchronizer, which synchronizes
+assertion and release alike. That copy clears the FIFO's write side and the
+flop that drives ``prm_ready``, so the framer and the sender always agree on
+which beats were transferred. No core register sees ``fab_rst_n``. A fabric
+reset clears the framer alone and leaves the FIFO and the core as they are,
+so beats already transferred still reach the parser. The FIFO's write
+pointer is cleared only after the core side has stopped reading.
 
 Every clock gate is enabled while its domain is in reset, so the synchronous
 reset reaches the flops behind it.
@@ -166,13 +166,14 @@ reset reaches the flops behind it.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-The longest chain that a reset must clear is the FIFO round trip of a fabric
-reset: two ``core_clk`` edges to synchronize it into the core, the core's read
-side stopping, and two ``fab_clk`` edges to return the acknowledgement before
-the write pointer is cleared, about ``3 x 0.943 + 3 x 1.25 = 6.6`` ns with the
-edges' phase taken at its worst. Adding the clock gates' latches and the
-reset synchronizers' own two edges, 40 ns (32 fabric cycles) leaves a wide
-margin while staying short for the chip's reset sequence.
+The longest chain that a reset must clear is the core reset's path through
+the FIFO. The read side clears at the first ``core_clk`` edge. The fabric copy
+falls two or three ``fab_clk`` edges later and clears the write pointer on the
+next, and the core side sees the cleared pointer two ``core_clk`` edges after
+that. With the edges' phase taken at its worst this is about ``3 x 1.25 + 3 x
+0.943 = 6.6`` ns. Adding the clock gates' latches and the reset
+synchronizers' own two edges, 40 ns (32 fabric cycles) leaves a wide margin
+while staying short for the chip's reset sequence.
 
 Timing budget
 -------------
