@@ -386,8 +386,12 @@ rule sets bit 4 to add 16 ahead of the shift by five. Only the carry into
 bit 5 changes, from ``s4 & c4`` to ``s4 | c4``, where ``s4`` and ``c4`` are
 bit 4 of the stored interpolation sum and carry. Their flops give only QN,
 so the new carry is one NAND2 of the two QN nets where synthesis made the
-carry a gate of its own. Where it folded the carry into bit 5, the bit-5 sum
-and carry are rebuilt from NAND2, XOR2x2 and AND2x2 spares. Saturation at
+carry a gate of its own (or their AND2 where that gate is an OR2, the
+inverted carry). Where synthesis folded the carry into other gates, each of
+them must read the two QN nets only through their OR, the inverted carry,
+which the stage checks on the gate's Liberty function. One AND2x2 spare then
+forms the revised inverted carry and drives every pin that read the two
+nets, and the gates stay as they are. Saturation at
 32767 is unchanged, and a negative ``t1 - t0`` needs nothing, because every
 row of the interpolation product is non-negative.
 

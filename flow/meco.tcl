@@ -155,25 +155,138 @@ proc nearest_spare {kind target} {
   return $best
 }
 
+# gates that read both bit-4 nets of a merger, other than the flops' scan inputs
+proc bit4_loads {sum_nets carry_nets} {
+  set loads [dict create]
+  foreach net [concat $sum_nets $carry_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [regexp {^(BUF|HB)} [master_kind $inst]]} {
+        continue
+      }
+      dict lappend loads [$inst getName] $iterm
+    }
+  }
+  return $loads
+}
+
+# the output function of a master, from the Liberty views read by the settings
+proc cell_function {master} {
+  foreach lib $::libs {
+    if {[string match *.gz $lib]} {
+      set text [exec zcat $lib]
+    } else {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+    }
+    set at [string first "cell ($master)" $text]
+    if {$at < 0} {
+      continue
+    }
+    if {![regexp -start $at {function : "([^"]*)"} $text -> function]} {
+      break
+    }
+    return $function
+  }
+  error "meco: no function for $master in the Liberty views"
+}
+
+# Liberty sum of products to a Tcl expression of the pin values in the array named by values
+proc function_value {function values_name} {
+  upvar $values_name values
+  if {![regexp {^[A-Za-z0-9_ ()!*+]*$} $function]} {
+    error "meco: unread function $function"
+  }
+  set expression [string map {* && + ||} $function]
+  set expression [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $expression {$values(\1)}]
+  return [expr [subst -nocommands -nobackslashes $expression]]
+}
+
+# True when the gate's output depends on its pins on the two bit-4 nets only through the OR of those nets,
+# which is the inverted carry into bit 5 (the nets are QN). Other inputs are set by net, not by pin, since
+# synthesis ties some pins together.
+proc reads_inverted_carry {inst sum_nets carry_nets} {
+  set function [cell_function [[$inst getMaster] getName]]
+  set others {}
+  foreach iterm [input_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net ni $sum_nets && $net ni $carry_nets && [$net getName] ni $others} {
+      lappend others [$net getName]
+    }
+  }
+  for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+    set seen {}
+    foreach {sum carry} {0 1 1 0 1 1 0 0} {
+      array unset values
+      foreach iterm [input_iterms $inst] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net in $sum_nets} {
+          set values($pin) $sum
+        } elseif {$net in $carry_nets} {
+          set values($pin) $carry
+        } else {
+          set values($pin) [expr {($code >> [lsearch $others [$net getName]]) & 1}]
+        }
+      }
+      lappend seen [function_value $function values]
+    }
+    # (0,1), (1,0) and (1,1) give the same output and (0,0) may differ
+    if {[lindex $seen 0] != [lindex $seen 1] || [lindex $seen 1] != [lindex $seen 2]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Where the carry is a gate of its own, a spare of the revised kind takes its place. Where synthesis folded
+# it into other gates, each of them reads the two bit-4 nets only through their OR, the inverted carry, and
+# the revised inverted carry is their AND: an AND2x2 spare forms it from the two QN nets and drives every
+# pin that read them.
 set patches [dict create]
 set used [dict create]
 dict for {merger registers} $mergers {
-  set gates [carry_gate [buffered_nets [dict get $registers sum]] [buffered_nets [dict get $registers carry]]]
-  if {[llength $gates] != 1} {
-    error "meco: merger $merger has [llength $gates] gates of bit 4's sum and carry alone\
-      ([join [lmap gate $gates {inst_name $gate}] ", "]), not one: the carry into bit 5 is folded into other logic"
+  set sum_nets [buffered_nets [dict get $registers sum]]
+  set carry_nets [buffered_nets [dict get $registers carry]]
+  set gates [carry_gate $sum_nets $carry_nets]
+  if {[llength $gates] == 1} {
+    set gate [lindex $gates 0]
+    set kind [master_kind $gate]
+    if {![dict exists $revisions [regsub {x[0-9p]+$} $kind ""]]} {
+      error "meco: merger $merger forms the carry into bit 5 in [inst_name $gate] ($kind), which has no revision here"
+    }
+    set spare [nearest_spare [dict get $revisions [regsub {x[0-9p]+$} $kind ""]] $gate]
+    dict set used [$spare getName] 1
+    dict set patches $merger [dict create gate $gate spare $spare carry [[output_iterm $gate] getNet] \
+      distance [distance_um $spare $gate]]
+    puts [format "merger %d: carry into bit 5 in %s (%s) on %s, revised by %s (%s) at %.1f um" $merger [inst_name $gate] \
+      $kind [[[output_iterm $gate] getNet] getName] [inst_name $spare] [master_kind $spare] [distance_um $spare $gate]]
+    continue
   }
-  set gate [lindex $gates 0]
-  set kind [master_kind $gate]
-  if {![dict exists $revisions [regsub {x[0-9p]+$} $kind ""]]} {
-    error "meco: merger $merger forms the carry into bit 5 in [inst_name $gate] ($kind), which has no revision here"
+
+  set loads [bit4_loads $sum_nets $carry_nets]
+  if {[dict size $loads] == 0} {
+    error "meco: merger $merger has no gate on bit 4's sum and carry"
   }
-  set spare [nearest_spare [dict get $revisions [regsub {x[0-9p]+$} $kind ""]] $gate]
+  set folded {}
+  dict for {name iterms} $loads {
+    set inst [$block findInst $name]
+    if {![reads_inverted_carry $inst $sum_nets $carry_nets]} {
+      error "meco: merger $merger folds bit 4's sum and carry into [inst_name $inst] ([master_kind $inst]) other than\
+        through their OR"
+    }
+    lappend folded $inst
+  }
+  set gate [lindex $folded 0]
+  set spare [nearest_spare AND2x2 $gate]
   dict set used [$spare getName] 1
-  dict set patches $merger [dict create gate $gate spare $spare carry [[output_iterm $gate] getNet] \
-    distance [distance_um $spare $gate]]
-  puts [format "merger %d: carry into bit 5 in %s (%s) on %s, revised by %s (%s) at %.1f um" $merger [inst_name $gate] \
-    $kind [[[output_iterm $gate] getNet] getName] [inst_name $spare] [master_kind $spare] [distance_um $spare $gate]]
+  dict set patches $merger [dict create gate $gate gates $folded loads $loads spare $spare \
+    sum [dict get $registers sum] carry_register [dict get $registers carry] \
+    carry [[output_iterm $gate] getNet] distance [distance_um $spare $gate]]
+  puts [format "merger %d: carry into bit 5 folded into %s, revised by %s (%s) at %.1f um" $merger \
+    [join [lmap inst $folded {format "%s (%s)" [inst_name $inst] [master_kind $inst]}] ", "] \
+    [inst_name $spare] [master_kind $spare] [distance_um $spare $gate]]
 }
 
 # slack of the changed paths: through each carry net, setup at SS and hold at FF
@@ -254,6 +367,26 @@ dict for {merger patch} $patches {
       $tie setDoNotTouch $held
     }
   }
+
+  # folded carry: the spare's AND2 of the QN nets drives every pin that read them
+  if {[dict exists $patch gates]} {
+    set inverted [odb::dbNet_create $block meco_inverted_carry_$merger]
+    touch $inverted
+    foreach {pin key} {A sum B carry_register} {
+      touch [dict get $patch $key]
+      [$spare findITerm $pin] connect [dict get $patch $key]
+    }
+    [output_iterm $spare] connect $inverted
+    dict for {name iterms} [dict get $patch loads] {
+      foreach iterm $iterms {
+        touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $inverted
+      }
+    }
+    continue
+  }
+
   foreach iterm [input_iterms $gate] {
     touch [$iterm getNet]
     [$spare findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
@@ -329,12 +462,14 @@ proc out {line} {
 out "Metal-only ECO of [file normalize $build_dir/start.odb]"
 out ""
 out "Spares used, by merger"
-out [format "%-7s %-34s %-14s %-34s %-14s %9s" merger "replaced gate" master spare master "distance"]
+out [format "%-7s %-34s %-14s %-34s %-14s %9s" merger gate master spare master "distance"]
 dict for {merger patch} $patches {
-  set gate [dict get $patch gate]
   set spare [dict get $patch spare]
-  out [format "%-7d %-34s %-14s %-34s %-14s %6.1f um" $merger [inst_name $gate] [master_kind $gate] \
-    [inst_name $spare] [master_kind $spare] [dict get $patch distance]]
+  set gates [expr {[dict exists $patch gates] ? [dict get $patch gates] : [list [dict get $patch gate]]}]
+  foreach gate $gates {
+    out [format "%-7d %-34s %-14s %-34s %-14s %6.1f um" $merger [inst_name $gate] [master_kind $gate] \
+      [inst_name $spare] [master_kind $spare] [distance_um $spare $gate]]
+  }
 }
 out ""
 out "Nets changed"
