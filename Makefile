@@ -102,8 +102,9 @@ early-meco: meco-synth kit
 	signoff run signoff/$(TOP)_meco.toml --early $(MECO_SYNTH_DIR)/$(TOP).v --out $(BUILD)/signoff/$(TOP)_meco.early
 
 # continuous integration: sources and bench of the base, of the revised function, of the 1.2 GHz grade and of
-# the derivative, the flow through placement, equivalence and constraints, and the compact's flow through
-# placement with its checks (its sources are the revised ones, whose bench runs above)
+# the derivative, the flow through placement, equivalence and constraints, the compact's flow through
+# placement with its checks (its sources are the revised ones, whose bench runs above), and the rate bench on
+# every level's sources with its self-test
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$(TOP).ci
 	$(MAKE) kit meco-sources
@@ -136,6 +137,7 @@ ci:
 	$(MAKE) compact-rules-selftest compact-floorplan-stop-selftest compact-role-selftest
 	$(MAKE) compact-equiv-placed
 	$(MAKE) compact-early
+	$(MAKE) rate-bench rate-bench-selftest
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
@@ -822,6 +824,47 @@ netlist-reset-sim-selftest: scan-models
 	test "$$(grep -l 'unknown control output.*scr_valid x' $(RESET_NETLIST_DIR)/broken/build/tb/logs/*.log | wc -l)" \
 	  = "$$(wc -l < $(RESET_NETLIST_SOURCES)/tb/runs.txt)"
 	@echo "netlist reset selftest: every run failed on the unknown scr_valid"
+
+# score rate at working-set switches
+# The rate bench (bench/gmm_rate_tb.sv) runs each stream of bench/rate_runs.txt two-state and four-state,
+# on the base sources and on every level's copy, the 1.2 GHz grade's at its period.
+RATE_DIR = $(BUILD)/rate_bench
+RATE_FOUR_STATE = tools/rate_poppy.sh
+RATE_ROOTS = . $(MECO_SOURCES) $(FECO_SOURCES) $(FAST_SOURCES) $(WIDE_SOURCES) $(COMPACT_SOURCES)
+rate_period = $(if $(filter $(FAST_SOURCES),$(1)),$(FAST_PERIOD_NS),0.943)
+.PHONY: rate-bench rate-bench-selftest
+
+rate-bench: meco-sources feco-sources fast-sources wide-sources compact-sources
+	status=0; \
+	$(foreach root,$(RATE_ROOTS), \
+	  echo "$(root) at $(call rate_period,$(root)) ns"; \
+	  scripts/rate_bench.sh $(root) +period_ns=$(call rate_period,$(root)) || status=1; \
+	  $(RATE_FOUR_STATE) $(root) +period_ns=$(call rate_period,$(root)) || status=1;) \
+	exit $$status
+
+# A copy of the base sources restarts the preparation of a queued request at every set header, as before
+# the fix, which costs two cycles at each working-set switch. Every stream must fail on its spacing there
+# in both simulators, and pass on the intact sources.
+RATE_BAD_DIR = $(RATE_DIR)/selftest
+rate-bench-selftest:
+	rm -rf $(RATE_BAD_DIR) && mkdir -p $(RATE_BAD_DIR)/src
+	cp -r rtl sim $(RATE_BAD_DIR)/src/
+	sed -i 's/^\( *\)& (config_set_q == set_index);$$/\1;/' $(RATE_BAD_DIR)/src/rtl/gmm_sequencer.sv
+	test "$$(diff rtl/gmm_sequencer.sv $(RATE_BAD_DIR)/src/rtl/gmm_sequencer.sv | grep -c '^[<>]')" = 2
+	{ scripts/rate_bench.sh . && $(RATE_FOUR_STATE) .; } > $(RATE_BAD_DIR)/intact.txt \
+	  || { cat $(RATE_BAD_DIR)/intact.txt; echo "rate selftest: the intact sources failed"; exit 1; }
+	sed 's/^/intact: /' $(RATE_BAD_DIR)/intact.txt
+	if scripts/rate_bench.sh $(RATE_BAD_DIR)/src > $(RATE_BAD_DIR)/broken.txt; then \
+	  cat $(RATE_BAD_DIR)/broken.txt; echo "rate selftest: the two-state bench passed the old restart"; exit 1; \
+	fi
+	if $(RATE_FOUR_STATE) $(RATE_BAD_DIR)/src >> $(RATE_BAD_DIR)/broken.txt; then \
+	  cat $(RATE_BAD_DIR)/broken.txt; echo "rate selftest: the four-state bench passed the old restart"; exit 1; \
+	fi
+	sed 's/^/broken: /' $(RATE_BAD_DIR)/broken.txt
+	! grep -q 'RATE PASS' $(RATE_BAD_DIR)/broken.txt
+	test "$$(grep -l 'ERROR spacing of set [0-9]*: .* above the stated' $(RATE_BAD_DIR)/logs/*.log | wc -l)" \
+	  = "$$((2 * $$(wc -l < bench/rate_runs.txt)))"
+	@echo "rate selftest: every stream failed on its spacing in both simulators"
 
 # compact derivative in the cost-reduced chip's slice place
 # The sources are the revised sources as make meco-sources builds them, with the project's own bench checks
