@@ -578,33 +578,13 @@ fast-%: FORCE
 fast-stage:
 	$(MAKE) $(FAST_GOAL) $(fast_vars)
 
-# The grade stays as released 1.2: its final DEF and netlist must hash as that release's, which
-# make fast-release-hashes wrote from the build of run release-3.
-.PHONY: fast-unchanged fast-unchanged-selftest fast-release-hashes
-FAST_RELEASED = fast/release-1.2.sha256
-FAST_BAD_DIR = $(FAST_DIR)/unchanged_selftest
-
-fast-unchanged:
-	cd $(FAST_DIR)/layout && sha256sum --strict -c $(abspath $(FAST_RELEASED))
-
-fast-release-hashes:
-	cd $(FAST_DIR)/layout && sha256sum 7_final.def 7_final.v > $(abspath $(FAST_RELEASED))
-
-fast-unchanged-selftest:
-	rm -rf $(FAST_BAD_DIR) && mkdir -p $(FAST_BAD_DIR)
-	cp $(FAST_DIR)/layout/7_final.v $(FAST_BAD_DIR)/
-	sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_R /' $(FAST_DIR)/layout/7_final.def > $(FAST_BAD_DIR)/7_final.def
-	test "$$(diff $(FAST_DIR)/layout/7_final.def $(FAST_BAD_DIR)/7_final.def | grep -c '^>')" = 1
-	if cd $(FAST_BAD_DIR) && sha256sum --strict -c $(abspath $(FAST_RELEASED)); then \
-	  echo "unchanged: the comparison passed a changed DEF"; exit 1; \
-	fi
-	@echo "unchanged selftest: one flop of another flavour failed the comparison"
-
-# The base, its kit-update ECO and its metal-only ECO stay as released 1.3: their final DEF and netlist
-# must hash as that release's, which make released-hashes wrote from the build of run release-4.
+# Every level's final DEF and netlist must hash as release 1.7's, which make released-hashes wrote from
+# the layouts of run seq-1.
 .PHONY: released-unchanged released-unchanged-selftest released-hashes
-RELEASED = release/release-1.3.sha256
-RELEASED_FILES = layout/7_final.def layout/7_final.v eco/8_eco.def eco/8_eco.v meco/9_meco.def meco/9_meco.v
+RELEASED = release/release-1.7.sha256
+RELEASED_FILES = layout/7_final.def layout/7_final.v eco/8_eco.def eco/8_eco.v meco/9_meco.def meco/9_meco.v \
+  feco/10_feco.def feco/10_feco.v fast/layout/7_final.def fast/layout/7_final.v \
+  wide/layout/7_final.def wide/layout/7_final.v compact/layout/7_final.def compact/layout/7_final.v
 RELEASED_BAD_DIR = $(BUILD)/released_selftest
 
 released-unchanged:
@@ -617,11 +597,11 @@ released-hashes:
 released-unchanged-selftest:
 	rm -rf $(RELEASED_BAD_DIR)
 	for file in $(RELEASED_FILES); do \
-	  rm -rf $(RELEASED_BAD_DIR)/case && mkdir -p $(RELEASED_BAD_DIR)/case/layout $(RELEASED_BAD_DIR)/case/eco \
-	    $(RELEASED_BAD_DIR)/case/meco || exit 1; \
+	  rm -rf $(RELEASED_BAD_DIR)/case && mkdir -p $(addprefix $(RELEASED_BAD_DIR)/case/,$(sort $(dir $(RELEASED_FILES)))) \
+	    || exit 1; \
 	  for other in $(RELEASED_FILES); do cp $(BUILD)/$$other $(RELEASED_BAD_DIR)/case/$$other || exit 1; done; \
 	  case $$file in \
-	    *.def) sed -i '0,/ SDFHx1_ASAP7_75t_R /s// SDFHx1_ASAP7_75t_L /' $(RELEASED_BAD_DIR)/case/$$file ;; \
+	    *.def) sed -i -E '0,/ SDFHx1_ASAP7_75t_[LR] /s// SDFHx1_ASAP7_75t_SL /' $(RELEASED_BAD_DIR)/case/$$file ;; \
 	    *.v) sed -i '0,/^ *BUFx2_ASAP7_75t_L /s//  BUFx3_ASAP7_75t_L /' $(RELEASED_BAD_DIR)/case/$$file ;; \
 	  esac; \
 	  test "$$(diff $(BUILD)/$$file $(RELEASED_BAD_DIR)/case/$$file | grep -c '^>')" = 1 || exit 1; \
@@ -629,39 +609,7 @@ released-unchanged-selftest:
 	    echo "released selftest: the comparison passed a changed $$file"; exit 1; \
 	  fi; \
 	done
-	@echo "released selftest: a changed DEF or netlist of every released level failed the comparison"
-
-# The derivative and the compact stay as released in 1.4 and 1.5: each final DEF and netlist must hash as
-# its release's, which make wide-release-hashes wrote from the build of run release-5 and
-# make compact-release-hashes from that of run release-6.
-.PHONY: wide-unchanged wide-unchanged-selftest wide-release-hashes
-.PHONY: compact-unchanged compact-unchanged-selftest compact-release-hashes
-level_hashes_wide = release/release-1.4.sha256
-level_hashes_compact = release/release-1.5.sha256
-level_layout_wide = $(WIDE_DIR)/layout
-level_layout_compact = $(COMPACT_DIR)/layout
-
-wide-unchanged compact-unchanged: %-unchanged:
-	cd $(level_layout_$*) && sha256sum --strict -c $(abspath $(level_hashes_$*))
-
-wide-release-hashes compact-release-hashes: %-release-hashes:
-	cd $(level_layout_$*) && sha256sum 7_final.def 7_final.v > $(abspath $(level_hashes_$*))
-
-# one flop of another flavour in the DEF, and one cell of another drive in the netlist
-wide-unchanged-selftest compact-unchanged-selftest: %-unchanged-selftest:
-	rm -rf $(level_layout_$*)/unchanged_selftest
-	mkdir -p $(level_layout_$*)/unchanged_selftest/def $(level_layout_$*)/unchanged_selftest/v
-	cd $(level_layout_$*) && cp 7_final.v unchanged_selftest/def/ && cp 7_final.def unchanged_selftest/v/
-	cd $(level_layout_$*) && sed '0,/ SDFHx1_ASAP7_75t_L /s// SDFHx1_ASAP7_75t_R /' 7_final.def > unchanged_selftest/def/7_final.def
-	cd $(level_layout_$*) && sed '0,/^ *BUFx2_ASAP7_75t_L /s//  BUFx3_ASAP7_75t_L /' 7_final.v > unchanged_selftest/v/7_final.v
-	cd $(level_layout_$*) && test "$$(diff 7_final.def unchanged_selftest/def/7_final.def | grep -c '^>')" = 1
-	cd $(level_layout_$*) && test "$$(diff 7_final.v unchanged_selftest/v/7_final.v | grep -c '^>')" = 1
-	for case in def v; do \
-	  if (cd $(level_layout_$*)/unchanged_selftest/$$case && sha256sum --strict --quiet -c $(abspath $(level_hashes_$*))); then \
-	    echo "unchanged selftest: the comparison passed a changed $$case"; exit 1; \
-	  fi; \
-	done
-	@echo "$* unchanged selftest: a changed DEF and a changed netlist each failed the comparison"
+	@echo "released selftest: a changed DEF or netlist of every level failed the comparison"
 
 # the four-state reset runs of the bench on the grade's sources, at its period
 .PHONY: fast-reset-sim fast-check
@@ -1226,15 +1174,15 @@ reset-sim-selftest:
 # sign-off: the layout from the sources to GDS, the project's own checks, then the sign-off command
 .PHONY: signoff
 
-# All six levels are built to GDS first, the kit-update ECO on the base and the metal-only ECO on the
-# kit-update ECO, so that the own checks and the views see the final databases. The views are then checked
-# as the chip takes them, and each sign-off runs whole, one after the other.
+# All seven levels are built to GDS first, the kit-update ECO on the base, the metal-only ECO on the
+# kit-update ECO and the functional ECO on the metal-only ECO, so that the own checks and the views see the
+# final databases. The views are then checked as the chip takes them, and each sign-off runs whole, one
+# after the other.
 signoff: final routed-picture spare-picture
 	$(MAKE) eco eco-picture
 	$(MAKE) meco meco-picture meco-synth
 	$(MAKE) feco-synth feco feco-picture feco-splice-selftest
 	$(MAKE) fast-final
-	$(MAKE) fast-unchanged released-unchanged fast-unchanged-selftest released-unchanged-selftest
 	$(MAKE) fast-picture fast-routed-picture
 	$(MAKE) check-floorplan check-implementation scan-sim reset-sim eco-check meco-check
 	$(MAKE) fast-check-floorplan
@@ -1242,21 +1190,20 @@ signoff: final routed-picture spare-picture
 	$(MAKE) fast-scan-sim
 	$(MAKE) fast-reset-sim fast-check
 	$(MAKE) wide-final
-	$(MAKE) wide-unchanged wide-unchanged-selftest
 	$(MAKE) wide-picture wide-routed-picture
 	$(MAKE) wide-check-floorplan
 	$(MAKE) wide-check-implementation
 	$(MAKE) wide-scan-sim
 	$(MAKE) wide-bench wide-reset-sim wide-netlist-reset-sim wide-check
 	$(MAKE) compact-final
-	$(MAKE) compact-unchanged compact-unchanged-selftest
+	$(MAKE) released-unchanged released-unchanged-selftest
 	$(MAKE) compact-picture compact-routed-picture
 	$(MAKE) compact-check-floorplan
 	$(MAKE) compact-check-implementation
 	$(MAKE) compact-scan-sim
 	$(MAKE) compact-bench compact-reset-sim compact-netlist-reset-sim compact-check
 	$(MAKE) feco-check feco-check-selftest feco-scan-sim
-	$(MAKE) feco-bench feco-reset-sim feco-netlist-reset-sim views
+	$(MAKE) feco-bench feco-reset-sim feco-netlist-reset-sim rate-bench rate-bench-selftest views
 	$(MAKE) check-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco
