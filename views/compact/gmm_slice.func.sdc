@@ -29,45 +29,45 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # reference registers, nearest each clock's mean arrival at SS, TT, FF
-# core_clk: u_frame_buffer.stage_data[59]$_DFF_P_/CLK, mean arrival 268.8, 200.1, 162.2 ps
-# fab_clk: u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK, mean arrival 235.4, 170.8, 134.8 ps
+# core_clk: u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK, mean arrival 246.6, 179.3, 142.2 ps
+# fab_clk: u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK, mean arrival 221.4, 162.2, 128.9 ps
 
 # decoder links, north
-set_input_delay -clock core_clk -reference_pin [get_pins {u_frame_buffer.stage_data[59]$_DFF_P_/CLK}] -max 380 [get_ports {frm_valid frm_data[*] frm_last req_valid req_data[*] scr_ready}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_frame_buffer.stage_data[59]$_DFF_P_/CLK}] -min 0 [get_ports {frm_valid frm_data[*] frm_last req_valid req_data[*] scr_ready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_frame_buffer.stage_data[59]$_DFF_P_/CLK}] -max 380 [get_ports {frm_ready req_ready scr_valid scr_data[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_frame_buffer.stage_data[59]$_DFF_P_/CLK}] -min 0 [get_ports {frm_ready req_ready scr_valid scr_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK}] -max 380 [get_ports {frm_valid frm_data[*] frm_last req_valid req_data[*] scr_ready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK}] -min 0 [get_ports {frm_valid frm_data[*] frm_last req_valid req_data[*] scr_ready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK}] -max 380 [get_ports {frm_ready req_ready scr_valid scr_data[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK}] -min 0 [get_ports {frm_ready req_ready scr_valid scr_data[*]}]
 
 # parameter stream, south
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -max 550 [get_ports {prm_valid prm_data[*]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -min 0 [get_ports {prm_valid prm_data[*]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -max 550 [get_ports prm_ready]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -min 0 [get_ports prm_ready]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -max 550 [get_ports {prm_valid prm_data[*]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -min 0 [get_ports {prm_valid prm_data[*]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -max 550 [get_ports prm_ready]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -min 0 [get_ports prm_ready]
 
 # pass-through bus, west in and east out
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -max 625 [get_ports {pt_in_valid pt_in_data[*]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -min 0 [get_ports {pt_in_valid pt_in_data[*]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -max 625 [get_ports {pt_out_valid pt_out_data[*]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -min 0 [get_ports {pt_out_valid pt_out_data[*]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -max 625 [get_ports {pt_in_valid pt_in_data[*]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -min 0 [get_ports {pt_in_valid pt_in_data[*]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -max 625 [get_ports {pt_out_valid pt_out_data[*]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -min 0 [get_ports {pt_out_valid pt_out_data[*]}]
 
 # scan ports, north
 # They carry nothing while scan_en is 0, and are held to the decoder links' budget beside them.
 # Chains 0 to 5 are core chains, chain 6 starts in the core domain and ends in the fabric domain, chain 7 is a fabric chain.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_frame_buffer.stage_data[59]$_DFF_P_/CLK}] -max 380 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_frame_buffer.stage_data[59]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -max 380 [get_ports {scan_in[7]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_frame_buffer.stage_data[59]$_DFF_P_/CLK}] -max 380 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_frame_buffer.stage_data[59]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -max 380 [get_ports {scan_out[6] scan_out[7]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[6] scan_out[7]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK}] -max 380 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -max 380 [get_ports {scan_in[7]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK}] -max 380 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -max 380 [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[6] scan_out[7]}]
 
 # resets
 # Both resets assert asynchronously and are released through synchronizers, so they are bounded to one core period.
 # Each also takes a zero input delay on its own clock, because the timer leaves a scan flop's data pin unconstrained
 # when only an unclocked port reaches it, as at the fabric copy of the core reset.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_frame_buffer.stage_data[59]$_DFF_P_/CLK}] 0 [get_ports core_rst_n]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[7].entry[206]$_DFF_P_/CLK}] 0 [get_ports fab_rst_n]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_lane_array.g_column[1].u_column.scaled_distance[10]$_DFF_P_/CLK}] 0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[1].entry[84]$_DFF_P_/CLK}] 0 [get_ports fab_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 

@@ -28,31 +28,31 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # reference registers, nearest each clock's mean arrival at SS, TT, FF
-# core_clk: u_loader.u_parser.g_copy[1].copy_table[139]$_DFF_P_/CLK, mean arrival 281.3, 207.5, 165.7 ps
-# fab_clk: u_loader.u_fifo.g_entry[6].entry[75]$_DFF_P_/CLK, mean arrival 178.9, 130.1, 102.6 ps
+# core_clk: u_loader.u_parser.write_data[81]$_DFF_P_/CLK, mean arrival 252.7, 187.8, 151.9 ps
+# fab_clk: u_loader.u_fifo.g_entry[6].entry[171]$_DFF_P_/CLK, mean arrival 196.0, 143.6, 114.4 ps
 
 # scan ports, north
 # The tester changes scan_in up to 2 ns after the edge and strobes scan_out 2 ns before the next one.
 # Chains 0 to 5 are core chains, chain 6 starts in the core domain and ends in the fabric domain, chain 7 is a fabric chain.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.g_copy[1].copy_table[139]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.g_copy[1].copy_table[139]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[75]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_in[7]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[75]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.g_copy[1].copy_table[139]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.g_copy[1].copy_table[139]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[75]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_out[6] scan_out[7]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[75]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[6] scan_out[7]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.write_data[81]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.write_data[81]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[171]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_in[7]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[171]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.write_data[81]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.write_data[81]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[171]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[171]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[6] scan_out[7]}]
 
 # functional ports
 # The tester holds them at a fifth of the period, like the scan ports.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.g_copy[1].copy_table[139]$_DFF_P_/CLK}] -max 2000 [get_ports {frm_valid frm_data[*] frm_last req_valid req_data[*] scr_ready}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.g_copy[1].copy_table[139]$_DFF_P_/CLK}] -min 0 [get_ports {frm_valid frm_data[*] frm_last req_valid req_data[*] scr_ready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.g_copy[1].copy_table[139]$_DFF_P_/CLK}] -max 2000 [get_ports {frm_ready req_ready scr_valid scr_data[*]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.g_copy[1].copy_table[139]$_DFF_P_/CLK}] -min 0 [get_ports {frm_ready req_ready scr_valid scr_data[*]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[75]$_DFF_P_/CLK}] -max 2000 [get_ports {prm_valid prm_data[*] pt_in_valid pt_in_data[*]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[75]$_DFF_P_/CLK}] -min 0 [get_ports {prm_valid prm_data[*] pt_in_valid pt_in_data[*]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[75]$_DFF_P_/CLK}] -max 2000 [get_ports {prm_ready pt_out_valid pt_out_data[*]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[75]$_DFF_P_/CLK}] -min 0 [get_ports {prm_ready pt_out_valid pt_out_data[*]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.write_data[81]$_DFF_P_/CLK}] -max 2000 [get_ports {frm_valid frm_data[*] frm_last req_valid req_data[*] scr_ready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.write_data[81]$_DFF_P_/CLK}] -min 0 [get_ports {frm_valid frm_data[*] frm_last req_valid req_data[*] scr_ready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.write_data[81]$_DFF_P_/CLK}] -max 2000 [get_ports {frm_ready req_ready scr_valid scr_data[*]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_loader.u_parser.write_data[81]$_DFF_P_/CLK}] -min 0 [get_ports {frm_ready req_ready scr_valid scr_data[*]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[171]$_DFF_P_/CLK}] -max 2000 [get_ports {prm_valid prm_data[*] pt_in_valid pt_in_data[*]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[171]$_DFF_P_/CLK}] -min 0 [get_ports {prm_valid prm_data[*] pt_in_valid pt_in_data[*]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[171]$_DFF_P_/CLK}] -max 2000 [get_ports {prm_ready pt_out_valid pt_out_data[*]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {u_loader.u_fifo.g_entry[6].entry[171]$_DFF_P_/CLK}] -min 0 [get_ports {prm_ready pt_out_valid pt_out_data[*]}]
 
 # paths between the clocks
 # Chain 6 crosses from the core domain into the fabric domain through a lockup latch, and no chain crosses
