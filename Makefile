@@ -1228,6 +1228,21 @@ check-implementation: $(LAYOUT_DIR)/7_final.gds scan-models
 	python3 scripts/check_implementation.py $(LAYOUT_DIR)/7_final.v --clocks $(LAYOUT_DIR)/7_final.clocks.rpt \
 	  --def $(LAYOUT_DIR)/7_final.def $(IMPLEMENTATION_ARGS)
 
+# clock figures of every level's final layout, as the integration notes give them: mean insertion, skew and
+# port-register spread of each clock at SS and FF, and the SRAM clock pins' lead
+.PHONY: clock-figures
+CLOCK_FIGURE_STAGES = layout/7_final eco/8_eco meco/9_meco feco/10_feco fast/layout/7_final wide/layout/7_final \
+  compact/layout/7_final
+CLOCK_FIGURE_LEF = $(LAYOUT_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+clock-figures: scan-models
+	for stage in $(CLOCK_FIGURE_STAGES); do \
+	  python3 scripts/check_implementation.py $(BUILD)/$$stage.v --clocks $(BUILD)/$$stage.clocks.rpt \
+	    --def $(BUILD)/$$stage.def --models $(SCAN_CELLS)/*.v --lef $(CLOCK_FIGURE_LEF) > $(BUILD)/clock_figures.txt; \
+	  grep -q '^PASS clocks.count' $(BUILD)/clock_figures.txt || { cat $(BUILD)/clock_figures.txt; exit 1; }; \
+	  grep -E '^[A-Z]+ (sram_)?clocks\.[a-z_]+\.' $(BUILD)/clock_figures.txt | sed "s|^|$$stage: |"; \
+	done
+
 # each broken copy must fail
 check-implementation-selftest: $(LAYOUT_DIR)/7_final.gds scan-models
 	python3 scripts/break_implementation.py $(LAYOUT_DIR)/7_final.v $(LAYOUT_DIR)/7_final.clocks.rpt $(IMPLEMENTATION_BAD_DIR) \

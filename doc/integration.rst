@@ -323,27 +323,115 @@ crossing path is bounded to 943 ps inside the block, so the chip's
 constraints should declare the two clocks asynchronous.
 
 Each clock has its own tree, which starts at its pin. The mean arrival at the
-registers, measured by sign-off run ``signoff-f4-2``, is given below. The
-port registers of each clock lie within 13.9 ps of that clock's mean, and the
-skew over all registers is 56.6 ps, most of it the late branch of the
-parser's bank write registers. The SRAM clock pins lead the core registers'
-mean by 51.8 to 101.9 ps at SS.
+registers of each level is given below for its final layout as signed off in
+release 1.7, run ``seq-1``. The means are those in the header of the level's
+functional SDC (``make views``), and the spread, skew and SRAM lead are
+printed by ``make clock-figures`` from the same layouts. The chip's port
+budgets count from these means.
 
 .. list-table:: Mean clock arrival at the registers, ps
    :header-rows: 1
 
-   * - clock
-     - SS
+   * - level
+     - ``core_clk`` SS
      - TT
      - FF
-   * - ``core_clk``
-     - 234.0
-     - 174.8
+     - ``fab_clk`` SS
+     - TT
+     - FF
+   * - ``gmm_slice``
+     - 243.8
+     - 178.5
+     - 142.0
+     - 225.6
+     - 164.8
+     - 130.6
+   * - ``gmm_slice_eco``, ``gmm_slice_meco``
+     - 251.1
+     - 183.5
+     - 145.8
+     - 232.2
+     - 169.3
+     - 134.0
+   * - ``gmm_slice_feco``
+     - 251.6
+     - 183.9
+     - 146.1
+     - 232.9
+     - 169.9
+     - 134.3
+   * - ``gmm_slice_fast``
+     - 275.2
+     - 202.1
+     - 162.1
+     - 228.0
+     - 166.5
+     - 131.9
+   * - ``gmm_slice_wide``
+     - 252.7
+     - 187.8
+     - 151.9
+     - 196.0
+     - 143.6
+     - 114.4
+   * - ``gmm_slice_compact``
+     - 246.6
+     - 179.3
      - 142.2
-   * - ``fab_clk``
-     - 256.2
-     - 191.0
-     - 153.9
+     - 221.4
+     - 162.2
+     - 128.9
+
+The port registers of each clock lie within the spread below of that
+clock's mean, and the skew is taken over all of that clock's registers. The
+SRAM clock pins lead the core registers' mean by the range given, so that
+the macros' hold is met without buffer chains.
+
+.. list-table:: Clock figures at SS, ps
+   :header-rows: 1
+
+   * - level
+     - ``core_clk`` port spread
+     - skew
+     - ``fab_clk`` port spread
+     - skew
+     - SRAM lead
+   * - ``gmm_slice``
+     - 8.4
+     - 27.3
+     - 9.0
+     - 13.7
+     - 73.8 to 83.6
+   * - ``gmm_slice_eco``, ``gmm_slice_meco``
+     - 8.6
+     - 28.0
+     - 11.0
+     - 16.1
+     - 75.8 to 86.3
+   * - ``gmm_slice_feco``
+     - 9.0
+     - 33.6
+     - 11.0
+     - 16.1
+     - 76.0 to 86.8
+   * - ``gmm_slice_fast``
+     - 13.4
+     - 41.4
+     - 7.0
+     - 12.0
+     - 70.8 to 106.5
+   * - ``gmm_slice_wide``
+     - 21.1
+     - 47.9
+     - 4.7
+     - 8.5
+     - 56.0 to 95.6
+   * - ``gmm_slice_compact``
+     - 20.3
+     - 45.7
+     - 6.3
+     - 17.4
+     - 63.0 to 89.1
 
 Port budgets
 ------------
