@@ -1034,7 +1034,7 @@ feco-splice-equiv-%: FORCE
 # four that the metal-only ECO took, the floorplan as it stood, and the [frozen] exceptions as this run's.
 .PHONY: feco-check feco-check-selftest feco-frozen feco-scan-sim feco-netlist-reset-sim
 FECO_FROZEN = signoff/$(TOP)_feco.frozen.toml
-MECO_SPARES = spare_x09_y04_and2x2 spare_x09_y04_nand2x1 spare_x10_y04_and2x2 spare_x11_y03_nand2x1
+MECO_SPARES = spare_x09_y04_and2x2 spare_x09_y04_nand2x1 spare_x09_y05_and2x2 spare_x10_y04_and2x2
 
 feco-frozen: $(FECO_DIR)/10_feco.gds
 	python3 scripts/frozen_except.py $(FECO_DIR)/10_feco.removed.txt --level feco --out $(FECO_FROZEN)
