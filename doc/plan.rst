@@ -118,8 +118,12 @@ Pipeline
 ~~~~~~~~
 
 The sequencer issues one 128-bit parameter word and one frame word per
-cycle. Both reach the lane inputs through three register stages after the
-SRAM output:
+cycle. While a request issues, the sequencer prepares the state base ``s x
+M`` of the next one for both working sets in three shift-and-add steps, and
+starts that preparation again only when a set header is accepted into the
+working set that the request is scored against, whose copy the header
+changes. Both words reach the lane inputs through three register stages after
+the SRAM output:
 
 #. a capture register at the macros' pin channel, which for the parameters
    selects the working set inside each half of the bank row
@@ -519,9 +523,7 @@ Release 1.4
 Release 1.4 adds a derivative of the slice, ``gmm_slice_wide``, for a variant
 of the chip with a smaller power budget, which takes it in the places of the
 1.06 GHz slices on the same chip floorplan. The four released levels stay as
-released: ``make signoff`` compares the final DEF and netlist of the base and
-its two ECO levels with release 1.3's by hash (``make released-unchanged``)
-and those of the grade with release 1.2's.
+released, their final DEF and netlist equal to their releases' by hash.
 
 .. list-table::
    :header-rows: 1
@@ -588,10 +590,8 @@ Release 1.5
 Release 1.5 adds a compact derivative of the slice, ``gmm_slice_compact``,
 for a cost-reduced variant of the chip whose floorplan gives each 1.06 GHz
 slice about 80% of release 1.0's area. The five released levels stay as
-released, and the requirements' 52% still sizes each of them. ``make
-signoff`` compares the final DEF and netlist of the base and its two ECO
-levels with release 1.3's by hash, the grade's with release 1.2's and the
-derivative's with release 1.4's (``make wide-unchanged``).
+released, their final DEF and netlist equal to their releases' by hash, and
+the requirements' 52% still sizes each of them.
 
 .. list-table::
    :header-rows: 1
@@ -796,3 +796,44 @@ required times, less the 20 ps floor, with the new flops' clock arrivals,
 because a module synthesized against a whole ideal cycle builds ripple adds
 that miss in place. Each new flop takes a peer's clock net and scan enable
 and follows it in its chain, so no lockup latch is needed.
+
+Release 1.7
+-----------
+
+Release 1.7 mends the sequencer, which restarted the preparation of a
+queued request at every accepted set header and so lost two cycles at each
+working-set switch with a set waiting behind it (section Pipeline and the
+interface document, section Throughput). The sequencer is shared by every
+level, so every level is laid out again with the mended RTL, each once and
+by its own released stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - start
+     - how it is laid out again
+   * - ``gmm_slice``
+     - the RTL
+     - a new layout run by the released flow
+   * - ``gmm_slice_eco``
+     - the routed base
+     - the kit-update stage, with its removed cells and frozen exceptions
+       generated again
+   * - ``gmm_slice_meco``
+     - the routed kit-update ECO
+     - the metal-only stage, on metal and via layers only
+   * - ``gmm_slice_feco``
+     - the routed metal-only ECO
+     - the functional ECO stage with the delta and constraints of release
+       1.6
+   * - ``gmm_slice_fast``, ``gmm_slice_wide``, ``gmm_slice_compact``
+     - their sources
+     - a new layout run each, by their released flows
+
+Floorplans, power grids, spare islands, clock plans, repair margins and
+every target stay as they were. ``make signoff`` compares the final DEF and
+netlist of all seven levels with release 1.7's hashes, written from the
+layouts of the release's first build, and the rate bench holds each level's
+sources to the stated rate at working-set switches.
