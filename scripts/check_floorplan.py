@@ -478,17 +478,12 @@ def check_strip(design, masters, core, bottom, height, overall, result):
                  f"bank data strip at {100 * strip_density:.1f}% density, the core's free area at {100 * overall:.1f}%")
 
 
-def check_regions(design, masters, boxes, banks, frame, core, halo, settings, result):
-    """Placed density of each region of the compact floorplan against its budget, and the loader's region."""
-    budget = dict(zip(settings["density_budget"][0::2], map(float, settings["density_budget"][1::2])))
-    if sorted(budget) != sorted(REGIONS):
-        result.check("density.regions", False, f"the budget names {', '.join(sorted(budget))}, not "
-                     f"{', '.join(REGIONS)}")
-        return
+def region_areas(design, masters, boxes, banks, frame, core, halo, settings):
+    """Free area and placed cell area of each region of the compact floorplan, with the loader gap and the
+    loader region's top, or a message when the gap is not found."""
     found = loader_gap(design, boxes, banks)
     if found is None or found[0] is None or found[1] is None:
-        result.check("density.regions", False, "no loader gap between the inner units")
-        return
+        return "no loader gap between the inner units"
     gap_west, gap_east = found[0], found[1]
     row_top = max(boxes[n][3] for n in banks) + halo
     loader_top = row_top + float(settings["loader_strip_height"][0])
@@ -523,6 +518,21 @@ def check_regions(design, masters, boxes, banks, frame, core, halo, settings, re
         if is_standard(master) and component["x"] is not None:
             cell = box_of(component, masters)
             cells[region((cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)] += (cell[2] - cell[0]) * (cell[3] - cell[1])
+    return free, cells, gap_west, gap_east, loader_top
+
+
+def check_regions(design, masters, boxes, banks, frame, core, halo, settings, result):
+    """Placed density of each region of the compact floorplan against its budget, and the loader's region."""
+    budget = dict(zip(settings["density_budget"][0::2], map(float, settings["density_budget"][1::2])))
+    if sorted(budget) != sorted(REGIONS):
+        result.check("density.regions", False, f"the budget names {', '.join(sorted(budget))}, not "
+                     f"{', '.join(REGIONS)}")
+        return
+    areas = region_areas(design, masters, boxes, banks, frame, core, halo, settings)
+    if isinstance(areas, str):
+        result.check("density.regions", False, areas)
+        return
+    free, cells, gap_west, gap_east, loader_top = areas
     lines = []
     over = []
     for name in REGIONS:

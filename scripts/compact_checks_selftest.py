@@ -10,7 +10,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-from check_floorplan import PIN_SIDES, box_of, is_standard, plain, read_def, read_lefs  # noqa: E402
+from check_floorplan import PIN_SIDES, box_of, is_standard, plain, read_def, read_lefs, region_areas  # noqa: E402
 from flow_settings import read_settings  # noqa: E402
 from wide_checks_selftest import move_component, move_pin, verdict  # noqa: E402
 
@@ -19,11 +19,16 @@ PLACED = re.compile(r"^(\s*- (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ PLACED \( )(-?\d+
 
 def move_cells(text, names, dx, dy):
     """Shift placed standard cells by whole database units."""
-    chosen = set(names)
+    return move_cells_by(text, {name: (dx, dy) for name in names})
+
+
+def move_cells_by(text, shifts):
+    """Shift each named placed standard cell by its own offset in whole database units."""
 
     def shift(match):
-        if match.group(2) not in chosen:
+        if match.group(2) not in shifts:
             return match.group(0)
+        dx, dy = shifts[match.group(2)]
         return f"{match.group(1)}{int(match.group(4)) + dx} {int(match.group(5)) + dy}{match.group(6)}"
 
     return PLACED.sub(shift, text)
@@ -87,21 +92,33 @@ def main():
             upper["west" if cell[2] < centre else "east"].append((name, (cell[2] - cell[0]) * (cell[3] - cell[1]), cell))
     cases = []
 
-    # a third of the loader region's free rows taken by cells moved down from the upper region above it
-    above = sorted((item for item in upper["west"] + upper["east"] if gap[0] + halo <= item[2][0]
-                    and item[2][2] <= gap[1] - halo), key=lambda item: item[2][1])
+    # cells of the upper region nearest the loader gap moved into it until the loader region holds a tenth more
+    # than its budget, counted as the check counts it
+    budget = dict(zip(settings["density_budget"][0::2], map(float, settings["density_budget"][1::2])))
+    areas = region_areas(design, masters, boxes, banks, frame, core, halo, settings)
+    if isinstance(areas, str):
+        raise SystemExit(f"selftest: {areas}")
+    free, cells, loader_top = areas[0], areas[1], areas[4]
+    wanted = 1.1 * budget["loader_region"] * free["loader_region"] - cells["loader_region"]
+    middle = (gap[0] + gap[1]) / 2
+    above = sorted((item for item in upper["west"] + upper["east"] if (item[2][1] + item[2][3]) / 2 >= loader_top
+                    and design["components"][item[0]]["status"] == "PLACED"),
+                   key=lambda item: abs((item[2][0] + item[2][2]) / 2 - middle) + item[2][1])
     moved, area = [], 0.0
     for name, cell_area, cell in above:
-        if area > 0.35 * (gap[1] - gap[0]) * (row_top - core[1]):
+        if area > wanted:
             break
         moved.append(name)
         area += cell_area
-    depth = min(cell[1] for name, _, cell in above if name in moved) - (core[1] + 1.0)
-    cases.append(("loader_crowded", move_cells(text, moved, 0, -dbu(round(depth / 0.27) * 0.27)),
-                  "macros.loader_region", "placed"))
+
+    # each cell goes to the middle of the gap, down by whole rows to the region's lowest rows
+    chosen = set(moved)
+    drops = {name: (dbu(round((middle - (cell[0] + cell[2]) / 2) / 0.054) * 0.054),
+                    -dbu(round((cell[1] - (core[1] + 1.0)) / 0.27) * 0.27))
+             for name, _, cell in above if name in chosen}
+    cases.append(("loader_crowded", move_cells_by(text, drops), "macros.loader_region", "placed"))
 
     # cells of the upper east region moved west until the west side holds a tenth more than its budget
-    budget = dict(zip(settings["density_budget"][0::2], map(float, settings["density_budget"][1::2])))
     width = centre - core[0] + 0.0
     moved, area = [], 0.0
     for name, cell_area, cell in sorted(upper["east"], key=lambda item: item[2][0]):
