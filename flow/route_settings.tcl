@@ -157,8 +157,9 @@ set gate_skew_setup_floor 40
 # only the ends that miss their margin.
 set hold_margin -0.5
 set routed_hold_margin 3
-# With the pipeline tree on the base, sign-off read a pass-through input's hold 2.5 ps under the flow's figure.
-if {$power_plan eq "recovery"} {
+# With the pipeline tree, sign-off read a pass-through input's hold 2.5 ps (base) and 4.3 ps (grade) under the
+# flow's figure.
+if {$power_plan eq "recovery" || $clock_plan eq "pipeline"} {
   set routed_hold_margin 6
 }
 # The platform bars every xp cell, and with it the delay cells, so hold repair strung two or three BUFx2
