@@ -579,7 +579,7 @@ fast-stage:
 	$(MAKE) $(FAST_GOAL) $(fast_vars)
 
 # Every level's final DEF and netlist must hash as release 1.7's, which make released-hashes wrote from
-# the layouts of run seq-1.
+# the layouts of run seq-2.
 .PHONY: released-unchanged released-unchanged-selftest released-hashes
 RELEASED = release/release-1.7.sha256
 RELEASED_FILES = layout/7_final.def layout/7_final.v eco/8_eco.def eco/8_eco.v meco/9_meco.def meco/9_meco.v \
