@@ -947,6 +947,39 @@ changes that its record gives.
      - 0
      - 53,029 (ECOs 53,067, grade 55,581, derivative 53,082, compact 53,086, functional ECO 53,561), spares included
      - 9,153.5 (ECOs 9,150.2, grade 9,374.4, derivative 9,182.7, compact 9,146.3, functional ECO 9,224.0)
+   * - seq-1
+     - e2b602f with the metal-only stage of 582cff4, a clean clone, four makes side by side
+     - 4
+     - all seven levels to GDS with the mended sequencer
+     - +129.3 (kit-update ECO +128.6, functional ECO +32.2, grade +21.5, derivative +114.2, compact +86.5), flow extraction
+     - 0
+     - +6.7 (ECOs +3.3, functional ECO +3.0, grade +3.8, derivative +6.1, compact +6.2)
+     -
+     - 0
+     - 53,061 (grade 55,084, derivative 52,619, compact 53,383), the flow's count
+     - 9,144.9
+   * - signoff-seq-1
+     - 584c051, ``--record``: whole on the base, the recorded figures' checks on the rest
+     - 4
+     - sign-off: PASS on the base; the six others PARTIAL, the grade failing hold at FF by 0.5 ps
+     - +132.8 (ECOs +132.3, functional ECO +47.6, derivative +119.9, compact +93.6)
+     - 0
+     - +7.4 (ECOs +7.1, functional ECO +7.2, grade -0.5, derivative +3.6, compact +4.2)
+     - 0
+     - 0
+     - 53,846 (ECOs 53,887, functional ECO 54,381, derivative 53,494, compact 54,048)
+     - 9,237.6 (ECOs 9,234.5, functional ECO 9,308.3, derivative 9,179.0, compact 9,223.0)
+   * - seq-2
+     - a second clone built from the RTL at 0f08557, its layout stages run again at 3fa24df (grade's routed hold margin 6 ps)
+     - 4
+     - all seven levels to GDS; six equal to seq-1 by hash, the grade changed
+     - grade +21.5, flow extraction
+     - 0
+     - grade +6.1
+     -
+     - 0
+     - grade 55,091, the flow's count
+     - grade 9,288.4
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,
@@ -963,10 +996,10 @@ Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 (``compact-syn-1``, ``compact-place-1`` to ``compact-place-7``, ``compact-1``
 to ``compact-5``, ``tree-1``, ``tree-2``, ``signoff-compact-1`` to ``-3`` and ``release-6``), ``feco.rst``
 (``feco-measure-1``, ``feco-1`` to ``feco-3``, ``signoff-feco-1`` to ``-3`` and ``release-7``), ``fast_grade.rst`` (``fast-1`` to ``fast-3`` and ``signoff-r12-1``; the
-layout of ``fast-tree-0`` is that of ``fast-1``). ``signoff.csv`` holds the
-figures of the three base levels from ``signoff-r13-1``, those of the
-grade from ``signoff-r12-1``, the derivative's from ``signoff-wide-2``, the
-compact's from ``signoff-compact-3`` and the functional ECO's from ``signoff-feco-3``, which the record check compares later runs
-with. Trials
+layout of ``fast-tree-0`` is that of ``fast-1``), ``sequencer_restart.rst``
+(``seq-1``, ``signoff-seq-1``, ``seq-2`` and ``release-8``).
+``signoff.csv`` holds the figures of every level from ``signoff-seq-1``,
+the grade's recorded on ``seq-2``, which the record check compares later
+runs with. Trials
 ``route-f4-4c`` and ``route-f4-4e`` changed only the SRAM clock choice and reach, and gave the
 layout of ``route-f4-4b`` again.

@@ -3,9 +3,8 @@ Header restart in the sequencer
 
 Release 1.7 mends a loss of throughput in the sequencer that every level
 carried, and lays every level out again with the mended RTL. Runs ``seq-1``
-(the layouts), ``signoff-seq-1`` (the sign-off of each level with
-``--record``) and ``release-8`` (``make release`` on a clean checkout) made
-the figures below.
+and ``seq-2`` (the layouts), ``signoff-seq-1`` (the recorded sign-off
+figures) and ``release-8`` (``make release``) made the figures below.
 
 Cause and fix
 -------------
@@ -31,8 +30,8 @@ The sequencer now registers the parser's fill set (the loader's
 ``write_set``) with the accept and restarts only when it equals
 ``set_index``. The locked bench passes every run with its figures unchanged
 (0.7966 frame-scores per cycle at the workload), and the patches of the
-revised sources, the grade, the derivative, the compact and the functional
-ECO apply unchanged.
+revised sources and of the functional ECO apply unchanged, so every level's
+sources take the change.
 
 Rate bench
 ----------
@@ -170,3 +169,98 @@ No start cell was resized, moved or removed, 2,643 fill cells were removed
 where new cells landed and 679 nets were rerouted. The splice's self-test
 passed: the spliced netlist equals the patched sources and the copy with two
 port bits swapped does not.
+
+Sign-off
+--------
+
+Run ``signoff-seq-1`` recorded the figures that the release compares
+(``signoff run --record``): a whole sign-off of the base, which ended
+``SIGNOFF PASS``, and for the other six levels the checks that give the
+recorded figures (bench, size, placement, parasitics, power, slack,
+corners, sdc, exceptions and goals, then routing for the wire length),
+which passed on every level but the grade. On the grade, slack failed hold
+at FF in both modes by 0.5 ps on three pass-through inputs::
+
+   fail hold/func/FF: -0.0005 ns (at least 0), pt_in_data[163] to u_passthrough.stage1_data[163]$_DFF_P_/D; 3 of 27847 endpoints miss, by 0.000853 ns in all
+
+The flow's extraction had read those ends at +3.8 ps after its routed hold
+repair to a 3 ps margin. The base had shown the same gap with the pipeline
+tree in release 1.3, which set its margin to 6 ps under the power plan. The
+grade builds its tree by the same plan, so the 6 ps margin now follows the
+pipeline clock plan too (``flow/route_settings.tcl``). Every other level
+already had it.
+
+Run ``seq-2`` is a second clone, built from the RTL at ``0f08557``, whose
+layout stages ran again at ``3fa24df`` with that margin. The six levels that
+the margin does not reach rebuilt to run ``seq-1``'s final DEF and netlist,
+so their recorded figures stand; the grade changed, and its figures were
+recorded on it (``signoff-seq-1``, on ``seq-2``). ``release/release-1.7.sha256`` holds
+``seq-2``'s hashes.
+
+.. list-table:: Recorded figures at SS, against release 1.6's record in brackets
+   :header-rows: 1
+
+   * - level
+     - setup, ps
+     - hold, ps
+     - cell power, mW
+     - total power, mW
+     - cell area, um2
+   * - ``gmm_slice``
+     - +132.8 (+54.3)
+     - +7.4 (+4.6)
+     - 21.63 (20.65)
+     - 77.74 (76.75)
+     - 9,237.6 (9,153.5)
+   * - ``gmm_slice_eco``
+     - +132.3 (+52.4)
+     - +7.1 (+5.5)
+     - 21.97 (20.97)
+     - 78.10 (77.09)
+     - 9,234.5 (9,150.2)
+   * - ``gmm_slice_meco``
+     - +132.3 (+52.4)
+     - +7.1 (+5.5)
+     - 21.98 (20.97)
+     - 78.10 (77.09)
+     - 9,234.5 (9,150.2)
+   * - ``gmm_slice_feco``
+     - +47.6 (+42.3)
+     - +7.2 (+5.7)
+     - 22.03 (21.03)
+     - 78.16 (77.15)
+     - 9,308.3 (9,224.0)
+   * - ``gmm_slice_fast``
+     - +24.9 (+42.1)
+     - +1.5 (+0.9)
+     - 25.49
+     - 89.21 (89.40)
+     - 9,381.2 (9,374.4)
+   * - ``gmm_slice_wide``
+     - +119.9 (+103.4)
+     - +3.6 (+3.8)
+     - 21.17 (21.39)
+     - 63.26 (63.46)
+     - 9,179.0 (9,182.7)
+   * - ``gmm_slice_compact``
+     - +93.6 (+101.6)
+     - +4.2 (+2.8)
+     - 21.37 (21.23)
+     - 77.52 (77.38)
+     - 9,223.0 (9,146.3)
+
+The grade's setup fell from +42.1 to +24.9 ps at 833 ps, on a new tree
+and placement; it has no margin goal. The timed endpoints of the metal-only,
+functional, derivative and compact levels were not recorded again (the
+``constrained`` check), so the record keeps release 1.6's counts for them,
+within 2% of the new ones.
+
+Every bound holds, the closest being the compact's cell power (21.37 mW
+against 21.5), the derivative's total power (63.26 mW against 64.0) and the
+functional ECO's cell power (22.03 mW against 22.4). The base's levels lost
+about 1 mW of cell power against release 1.6 while setup rose by about
+80 ps. The split of the base's sign-off (``make power-split``) puts most of
+it in the clock tree, 964 buffers and 4.20 mW against release 1.3's 637 and
+3.55 mW, and 0.2 mW in the flops, whose leakage rose from 0.060 to 0.072 mW
+as fewer took RVT. The tree's growth was not traced further in this
+release.
