@@ -8,7 +8,7 @@ release 1.7, run ``seq-1``.
 
 ``gmm_slice_fast_placed.png`` and ``gmm_slice_fast_routed.png`` are made by
 ``make fast-picture`` and ``make fast-routed-picture`` from the 1.2 GHz
-grade's layout of run ``seq-1``.
+grade's layout of run ``seq-2``.
 
 ``gmm_slice_wide_placed.png`` and ``gmm_slice_wide_routed.png`` are made by
 ``make wide-picture`` and ``make wide-routed-picture`` from the derivative's
