@@ -693,8 +693,8 @@ empty in the GDS as in the other levels.
 
 ``make check-views`` passed on its views: the LEF matches release 1.0's in all
 994 pins, the model agrees with the flat netlist in 1,884 slacks at SS and at
-FF, and two abutted copies keep +661.1 ps of setup and +111.4 ps of hold on
-the 257 pass-through paths (run ``wide-1``, commit ``6c0e471``).
+FF, and two abutted copies keep +677.9 ps of setup and +96.4 ps of hold on
+the 257 pass-through paths (run ``release-8``).
 
 .. list-table:: Power of the derivative at the workload at SS (run ``signoff-wide-1``)
    :header-rows: 1
@@ -746,8 +746,8 @@ M8 and M9 mesh of the smaller grid. Its Liberty models are written at
 ``make check-views`` passed on its views: the LEF passes the compact's rule
 set against release 1.0's in all 994 pins and has the floorplan's die, the
 model agrees with the flat netlist in 1,884 slacks at SS and at FF, and two
-abutted copies keep +612.5 ps of setup and +75.4 ps of hold on the 257
-pass-through paths (run ``compact-5``, commit ``c8ea5f4``).
+abutted copies keep +643.7 ps of setup and +99.1 ps of hold on the 257
+pass-through paths (run ``release-8``).
 
 .. list-table:: Power of the compact at the workload at SS (run ``signoff-compact-3``)
    :header-rows: 1
@@ -798,8 +798,7 @@ the metal-only ECO's, extracted with the kit update's rules.
 
 ``make check-views`` passed on its views: the LEF against release 1.0's,
 the model against the flat netlist in 1,884 slacks at SS and at FF, and two
-abutted copies on the 257 pass-through paths (run ``feco-3``, commit
-``01a1d9e``).
+abutted copies on the 257 pass-through paths (run ``release-8``).
 
 .. list-table:: Power of the functional ECO at the workload at SS (run ``signoff-feco-2``)
    :header-rows: 1
@@ -834,8 +833,10 @@ the launching flop's clock stands wherever the clock net changes, 94 in all,
 including the domain change of chain 6. The scan flops have an inverting
 output, and a chain of parity 1 delivers the complement of the bit that was
 shifted in. The lengths below come from the chain trace
-(``scripts/scan_chains.py``) of the routed netlist that run ``signoff-f4-2``
-signed off, which holds 13,331 scan flops, all of them on a chain.
+(``scripts/scan_chains.py``) of the base's routed netlist of release 1.7
+(run ``seq-1``), which holds 13,332 scan flops, all of them on a chain. The
+other levels' chains are checked by the same trace and shift simulation in
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -845,25 +846,25 @@ signed off, which holds 13,331 scan flops, all of them on a chain.
      - length
      - parity
      - lockup latches
-   * - 0, 2, 3, 5
+   * - 0, 2, 4
      - ``core_clk``
      - 1666
      - 0
-     - 7, 11, 16, 10
-   * - 1, 4
+     - 7, 11, 9
+   * - 1, 3, 5
      - ``core_clk``
      - 1667
      - 1
-     - 14, 13
+     - 15, 19, 10
    * - 6
      - ``core_clk``, then ``fab_clk``
-     - 1667
-     - 1
+     - 1666
+     - 0
      - 17
    * - 7
      - ``fab_clk``
-     - 1666
-     - 0
+     - 1667
+     - 1
      - 6
 
 In shift mode ``scan_en`` is 1 and both clocks run in phase at 100 MHz. The
