@@ -162,8 +162,13 @@ Functional ECO
 
 ``make feco`` spliced the same delta (494 cells, 64 flops) into the new
 metal-only ECO with the delta's constraints of release 1.6, whose input
-arrivals were measured on release 1.3's metal-only ECO and were not measured
-again. The changed stage routed at -56.0 ps (release 1.6: -90.2 ps), and the
+arrivals were measured on release 1.3's metal-only ECO. Run
+``feco-measure-2`` (``make feco-measure`` on the new metal-only ECO's
+sign-off of run ``release-8``, after the stage had run) timed the 64 paths
+again: 631.7 to 762.4 ps to spare after the inverter (release 1.6: 629 to
+651 ps), with the ``running`` register's clock 25.0 to 41.0 ps after the
+word register's. The constraints stay the tighter of the two, and the
+delta was not synthesized again. The changed stage routed at -56.0 ps (release 1.6: -90.2 ps), and the
 repair of new cells took it to +32.2 ps on the flow's extraction (+25.8 ps).
 No start cell was resized, moved or removed, 2,643 fill cells were removed
 where new cells landed and 679 nets were rerouted. The splice's self-test
@@ -221,7 +226,7 @@ recorded on it (``signoff-seq-1``, on ``seq-2``). ``release/release-1.7.sha256``
    * - ``gmm_slice_meco``
      - +132.3 (+52.4)
      - +7.1 (+5.5)
-     - 21.98 (20.97)
+     - 21.97 (20.97)
      - 78.10 (77.09)
      - 9,234.5 (9,150.2)
    * - ``gmm_slice_feco``
