@@ -804,8 +804,8 @@ Release 1.7 mends the sequencer, which restarted the preparation of a
 queued request at every accepted set header and so lost two cycles at each
 working-set switch with a set waiting behind it (section Pipeline and the
 interface document, section Throughput). The sequencer is shared by every
-level, so every level is laid out again with the mended RTL, each once and
-by its own released stages.
+level, so every level is laid out again with the mended RTL by its own
+released flow or stage.
 
 .. list-table::
    :header-rows: 1
@@ -832,8 +832,11 @@ by its own released stages.
      - their sources
      - a new layout run each, by their released flows
 
-Floorplans, power grids, spare islands, clock plans, repair margins and
-every target stay as they were. ``make signoff`` compares the final DEF and
+Floorplans, power grids, spare islands, clock plans and every target stay
+as they were. The grade's routed hold margin follows its pipeline clock
+plan, 6 ps as on every other level with that tree, since sign-off read a
+pass-through input's hold 4.3 ps under the flow's figure on its new
+layout. ``make signoff`` compares the final DEF and
 netlist of all seven levels with release 1.7's hashes, written from the
 layouts of the release's first build, and the rate bench holds each level's
 sources to the stated rate at working-set switches.
