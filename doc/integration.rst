@@ -616,8 +616,8 @@ The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh,
 M8. Signals use M1 to M7 only. The static drop limit of 3% of 0.63 V at SS is
 the block's share, and the chip's own grid adds its drop on top.
 
-The figures below are those of sign-off run ``signoff-r13-1`` on each level
-of release 1.3, named as in that run's reports. Power is that of the
+The figures below are those of sign-off run ``release-8`` on each level
+of release 1.7, named as in that run's reports. Power is that of the
 testbench's workload run in functional mode at SS, the sign-off power corner,
 with activity from a simulation without cell delays, so glitch power is left
 out. The macros' power rests only on their Liberty and on the macro power set
@@ -634,9 +634,9 @@ eight slices takes from the metal-only ECO level.
      - ``gmm_slice_meco``
      - meaning
    * - ``power_mw``
-     - 76.75 mW
-     - 77.09 mW
-     - 77.09 mW
+     - 77.74 mW
+     - 78.10 mW
+     - 78.10 mW
      - total over the workload of 17.2 us
    * - ``macro_power_mw``
      - 56.10 mW
@@ -644,29 +644,29 @@ eight slices takes from the metal-only ECO level.
      - 56.12 mW
      - the eleven SRAM macros (estimate)
    * - cell power
-     - 20.65 mW
-     - 20.97 mW
-     - 20.97 mW
+     - 21.63 mW
+     - 21.97 mW
+     - 21.97 mW
      - standard cells, at most 22.4 mW (release 1.1: 22.87, 23.20, 23.20)
    * - ``sequential_power_mw``
-     - 11.22 mW
-     - 11.28 mW
-     - 11.28 mW
+     - 11.41 mW
+     - 11.49 mW
+     - 11.49 mW
      - flops, latches and clock gates
    * - ``combinational_power_mw``
-     - 5.79 mW
-     - 5.96 mW
-     - 5.96 mW
+     - 5.92 mW
+     - 6.09 mW
+     - 6.09 mW
      - logic and buffers
    * - ``clock_power_mw``
-     - 3.64 mW
-     - 3.73 mW
-     - 3.73 mW
+     - 4.29 mW
+     - 4.39 mW
+     - 4.39 mW
      - clock trees
    * - ``leakage_power_mw``
-     - 1.62 mW
-     - 1.62 mW
-     - 1.62 mW
+     - 1.67 mW
+     - 1.67 mW
+     - 1.67 mW
      - leakage at SS, 1.42 mW of it the macros', at most 1.80 mW
    * - ``ir_drop_pct``
      - 2.02%
@@ -674,9 +674,9 @@ eight slices takes from the metal-only ECO level.
      - 2.02%
      - worst static drop, with each net fed at its M9 pin shapes (estimate)
 
-The split by class, unit and flavour of each level against release 1.1's is
-in the power recovery run record (``make power-split``). The grade's power
-is that of release 1.2 (89.40 mW, 25.67 mW of it the cells').
+``make power-split`` splits each level's sign-off power by class, unit and
+flavour. The grade's power
+in the same run is 89.21 mW, 25.49 mW of it the cells'.
 
 Derivative with wide parameter macros
 -------------------------------------
@@ -696,7 +696,7 @@ empty in the GDS as in the other levels.
 FF, and two abutted copies keep +677.9 ps of setup and +96.4 ps of hold on
 the 257 pass-through paths (run ``release-8``).
 
-.. list-table:: Power of the derivative at the workload at SS (run ``signoff-wide-1``)
+.. list-table:: Power of the derivative at the workload at SS (run ``release-8``)
    :header-rows: 1
 
    * - figure
@@ -749,35 +749,35 @@ model agrees with the flat netlist in 1,884 slacks at SS and at FF, and two
 abutted copies keep +643.7 ps of setup and +99.1 ps of hold on the 257
 pass-through paths (run ``release-8``).
 
-.. list-table:: Power of the compact at the workload at SS (run ``signoff-compact-3``)
+.. list-table:: Power of the compact at the workload at SS (run ``release-8``)
    :header-rows: 1
 
    * - figure
      - ``gmm_slice_compact``
      - meaning
    * - ``power_mw``
-     - 77.38 mW
+     - 63.26 mW
      - total
    * - ``macro_power_mw``
-     - 56.15 mW
+     - 42.09 mW
      - the eleven SRAM macros (estimate)
    * - cell power
-     - 21.23 mW
+     - 21.17 mW
      - standard cells, at most 21.5 mW
    * - ``sequential_power_mw``
-     - 11.54 mW
+     - 11.27 mW
      - flops, latches and clock gates
    * - ``combinational_power_mw``
-     - 5.75 mW
+     - 5.82 mW
      - logic and buffers
    * - ``clock_power_mw``
-     - 3.93 mW
+     - 4.07 mW
      - clock trees
    * - ``leakage_power_mw``
-     - 1.63 mW
+     - 1.10 mW
      - leakage at SS, 1.42 mW of it the macros', at most 1.80 mW
    * - ``ir_drop_pct``
-     - 1.57%
+     - 1.61%
      - worst static drop with 2 mW a 256x64 and 3 mW the frame macro
        (estimate)
 
@@ -800,26 +800,26 @@ the metal-only ECO's, extracted with the kit update's rules.
 the model against the flat netlist in 1,884 slacks at SS and at FF, and two
 abutted copies on the 257 pass-through paths (run ``release-8``).
 
-.. list-table:: Power of the functional ECO at the workload at SS (run ``signoff-feco-2``)
+.. list-table:: Power of the functional ECO at the workload at SS (run ``release-8``)
    :header-rows: 1
 
    * - figure
      - ``gmm_slice_feco``
      - meaning
    * - ``power_mw``
-     - 77.15 mW
+     - 77.52 mW
      - total
    * - ``macro_power_mw``
-     - 56.12 mW
+     - 56.15 mW
      - the eleven SRAM macros (estimate)
    * - cell power
-     - 21.03 mW
-     - standard cells, at most 22.4 mW (the metal-only ECO: 20.97 mW)
+     - 21.37 mW
+     - standard cells, at most 22.4 mW (the metal-only ECO: 21.97 mW)
    * - ``leakage_power_mw``
-     - 1.63 mW
+     - 1.62 mW
      - leakage at SS, macros included, at most 1.80 mW
    * - ``ir_drop_pct``
-     - 2.02%
+     - 1.62%
      - worst static drop (estimate, as for the other levels)
 
 Scan

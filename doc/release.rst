@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 of ``gmm_slice`` mends a loss of throughput that every level
+carried. The sequencer restarted the preparation of a queued request
+whenever the parser accepted a set header, so each working-set switch with
+a set waiting behind it cost two cycles: flagged bursts 32 cycles apart
+instead of 30 with two-Gaussian sets, 93.75% of the stated rate. It now
+restarts only when the header is accepted into the working set that the
+request is scored against. Every level is laid out again with the mended
+RTL by its released flow or stage, each once but for the grade, whose
+first layout missed hold by 0.5 ps. It is ``make release`` at
+``1887da1`` (run ``release-8``) in the clone of run ``seq-2``, which had
+built all seven levels from the RTL. Every layout was up to date with its
+inputs and equal to release 1.7's hashes, and the run ended ``SIGNOFF
+PASS`` on every level with the release bars, the lock check passing and
+every recorded figure met again (170 minutes). Release 1.7 is signed off.
+
+Changes since release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rtl/gmm_sequencer.sv`` registers the parser's fill set with the
+  header's accept and restarts the preparation only when it equals the
+  current working set. Every level's sources take the change.
+- The rate bench (``bench/gmm_rate_tb.sv``, ``make rate-bench``) drives
+  three streams with sets waiting at their headers and holds each flagged
+  burst to five cycles a request, two-state and four-state, on every
+  level's sources. ``make rate-bench-selftest`` sees the old restart fail.
+  CI and ``make signoff`` run both.
+- The metal-only stage lands the rounded interpolation where synthesis
+  folded the carry into bit 5 into other gates, after checking on each
+  gate's Liberty function that it reads the two bit-4 nets only through
+  their OR.
+- ``make signoff`` compares the final DEF and netlist of all seven levels
+  with ``release/release-1.7.sha256`` (``make released-unchanged``, with
+  its self-test). ``make clock-figures`` prints each level's clock
+  insertion, skew, port-register spread and SRAM lead.
+- The kit-update and functional ECOs' frozen files and the spares that
+  the functional ECO's check expects are generated again from the new
+  layouts, and the views of every level are written again.
+- The compact floorplan check's self-test crowds the loader region to a
+  tenth over its budget, counted as the check counts it.
+- Documents: the interface specification states the readies' latest rise
+  after a reset, skipped sets and set numbers, when each ready is 1,
+  beats passed on while a fabric reset is held and the time of unscored
+  and stateless requests. The plan describes the reset structure as built
+  and the sequencer's preparation, and the integration notes give each
+  level's clock arrivals.
+
+Figures
+~~~~~~~
+
+Run ``release-8``, against release 1.6 in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, ps
+     - hold, ps
+     - cell power, mW
+     - total power, mW
+   * - ``gmm_slice``
+     - +132.8 (+54.3)
+     - +7.4 (+4.6)
+     - 21.63 (20.65)
+     - 77.74 (76.75)
+   * - ``gmm_slice_eco``
+     - +132.3 (+52.4)
+     - +7.1 (+5.5)
+     - 21.97 (20.97)
+     - 78.10 (77.09)
+   * - ``gmm_slice_meco``
+     - +132.3 (+52.4)
+     - +7.1 (+5.5)
+     - 21.97 (20.97)
+     - 78.10 (77.09)
+   * - ``gmm_slice_feco``
+     - +47.6 (+42.3)
+     - +7.2 (+5.7)
+     - 22.03 (21.03)
+     - 78.16 (77.15)
+   * - ``gmm_slice_fast``
+     - +24.9 (+42.1)
+     - +1.5 (+0.9)
+     - 25.49
+     - 89.21 (89.40)
+   * - ``gmm_slice_wide``
+     - +119.9 (+103.4)
+     - +3.6 (+3.8)
+     - 21.17 (21.39)
+     - 63.26 (63.46)
+   * - ``gmm_slice_compact``
+     - +93.6 (+101.6)
+     - +4.2 (+2.8)
+     - 21.37 (21.23)
+     - 77.52 (77.38)
+
+Known limits
+~~~~~~~~~~~~
+
+The base's levels take about 1 mW more cell power than in release 1.6,
+most of it in a clock tree of 964 buffers against 637, and the cause of
+the tree's growth was not traced. The compact keeps 0.13 mW under its
+cell power bound and the derivative 0.74 mW under its total. The grade's
+first new layout missed hold by 0.5 ps on three pass-through inputs and
+was laid out again with a 6 ps routed hold margin. The functional ECO's
+delta keeps release 1.6's constraints, measured on release 1.3's
+metal-only ECO, which assume less time than the new one leaves. The release's figures were recorded before it by a whole
+sign-off of the base and, for the other levels, by the checks that give
+the recorded figures. CI passed on a clean clone of ``1887da1`` in 34 minutes, beside the release run, above the 20-minute aim.
+
 Release 1.6
 -----------
 

@@ -980,6 +980,28 @@ changes that its record gives.
      - 0
      - grade 55,091, the flow's count
      - grade 9,288.4
+   * - release-8
+     - 1887da1, ``make release`` in the clone of seq-2
+     - 4
+     - sign-off of all seven levels with the release bars: PASS, PASS, PASS, PASS, PASS, PASS, PASS
+     - +132.8 (ECOs +132.3, grade +24.9, derivative +119.9, compact +93.6, functional ECO +47.6)
+     - 0
+     - +7.4 (ECOs +7.1, grade +1.5, derivative +3.6, compact +4.2, functional ECO +7.2)
+     - 0
+     - 0
+     - 53,846 (ECOs 53,887, grade 55,876, derivative 53,494, compact 54,048, functional ECO 54,381), spares included
+     - 9,237.6 (ECOs 9,234.5, grade 9,381.2, derivative 9,179.0, compact 9,223.0, functional ECO 9,308.3)
+   * - feco-measure-2
+     - 1887da1, ``make feco-measure`` on release-8's metal-only ECO sign-off
+     - 4
+     - stage measured: merged scores to the word register, 631.7 to 762.4 ps to spare after the inverter
+     - +132.3
+     -
+     -
+     -
+     -
+     - 53,887 with the spares
+     - 9,234.5
 
 Records: ``first_synthesis.rst`` (sizing and the frames per fetch),
 ``first_placement.rst``, ``first_signoff.rst``, ``eco_dry_run.rst``,

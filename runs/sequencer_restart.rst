@@ -269,3 +269,26 @@ it in the clock tree, 964 buffers and 4.20 mW against release 1.3's 637 and
 3.55 mW, and 0.2 mW in the flops, whose leakage rose from 0.060 to 0.072 mW
 as fewer took RVT. The tree's growth was not traced further in this
 release.
+
+Release
+-------
+
+Run ``release-8`` is ``make release`` at ``1887da1`` in the clone of
+``seq-2``. It found every layout up to date with its inputs and equal to
+release 1.7's hashes (``make released-unchanged`` and its self-test), passed
+the project's own checks (floorplan, implementation, scan shift and reset
+simulations on every level that has them, the ECOs' checks and the splice's
+self-test), the rate bench and its self-test, and the checks of the views,
+and then ran the whole sign-off of each level with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS gmm_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS gmm_slice_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS gmm_slice_meco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS gmm_slice_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS gmm_slice_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS gmm_slice_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS gmm_slice_feco: 31 passed; not applicable: antenna, levels, faults
+
+The whole run took 170 minutes.
