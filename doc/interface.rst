@@ -405,10 +405,10 @@ builds.
 Flow control and order
 ----------------------
 
-Outside the reset windows, ``frm_ready`` is 0 only while both frame sets are
-full, ``req_ready`` only while four or more requests wait to be executed (and
-always once five wait), and ``prm_ready`` only while a set waits at its header
-and the FIFO is full.
+Outside the reset windows, ``frm_ready`` is 0 exactly while both frame sets
+are full, ``req_ready`` only while four or more requests wait to be executed
+(and always once five wait), and ``prm_ready`` only while a set waits at its
+header and the FIFO is full.
 
 Where two requests meet on one resource, the outcome is as follows.
 
